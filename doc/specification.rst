@@ -1,0 +1,496 @@
+Kamet-PIMC specification
+========================
+
+Kamet-PIMC cancels the passive intermodulation (PIM) that the four transmit
+branches of a 4T4R FDD radio unit leak into its four receive branches. It forms
+eight third-order cross-antenna kernels ``x_a * x_b * conj(x_c)`` from each
+transmit sample, keeps 64 lags of them in four replicated history SRAMs, and
+subtracts from every received sample a short adaptive filter over the kernel
+blocks that a background scanner finds strongest. The block is one flat ASAP7
+hard macro clocked at 1.0 GHz, with nine SRAMs and about 50,000 placed cells.
+
+This document is the functional specification and the plan. The ports, the
+register map and the outcome of every contention are in the *Kamet-PIMC
+interface* document. The reference model (``model/pimc_model.sv``) follows this
+document bit for bit, and the testbench compares every corrected sample with
+it.
+
+Notation
+--------
+
+Every sample is complex, with the real part on the ``_i`` bus and the imaginary
+part on the ``_q`` bus, both signed two's complement integers. All arithmetic
+below is on those integers. The following operators are used, each applied to
+the real and imaginary parts separately:
+
+``rne(v, s)``
+   ``v / 2**s`` rounded to the nearest integer, ties to the even integer. For
+   ``s = 0`` it is ``v``.
+
+``sat(v, w)``
+   ``v`` limited to the signed range ``[-2**(w-1), 2**(w-1) - 1]``.
+
+``k8(v)``
+   ``sat(rne(v, 8), 8)``, the narrowing of a 16-bit kernel to 8 bits.
+   For example 0x00C0 becomes 1 and 0x7F80 becomes 127.
+
+Products of complex numbers are exact:
+``(a * b).i = a.i*b.i - a.q*b.q`` and ``(a * b).q = a.i*b.q + a.q*b.i``.
+``conj(a)`` negates the imaginary part. ``|a|2`` is ``a.i**2 + a.q**2``.
+
+Every narrowing in the datapath uses ``rne`` followed by ``sat``. Divisions
+that form a reciprocal or a score are defined with ``floor`` and are not
+narrowings.
+
+Formats
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width (bits, each part)
+     - binary point
+   * - transmit sample ``x``
+     - 12
+     - Q1.11
+   * - receive sample ``rx``, estimate ``est``, corrected sample ``cor``
+     - 16
+     - Q1.15
+   * - kernel ``K``
+     - 16
+     - Q3.13
+   * - 8-bit kernel operand ``k8(K)``
+     - 8
+     - Q3.5
+   * - coefficient ``c``
+     - 16
+     - Q1.15
+   * - estimate accumulator
+     - 36
+     - Q8.28
+   * - scanner correlation accumulator ``A``
+     - 36
+     - Q16.20
+   * - scanner kernel power accumulator ``P``
+     - 26 (unsigned)
+     - Q16.10
+
+Sample index
+------------
+
+The core counts slots from 0 after each core reset. Slot ``n`` consumes
+transmit sample ``n`` of all four branches, and receive sample ``n`` of branch
+``b`` is paired with it. Both sources must restart with the core: after a core
+reset the first transmit samples and the first receive samples accepted are
+sample 0. All behaviour below is stated per sample index, so that the corrected
+output is a function of the input samples and of the indices at which
+configuration transfers took effect, never of stall timing.
+
+Kernel generator
+----------------
+
+The triple table holds eight entries ``(a_k, b_k, c_k)`` of branch numbers.
+For slot ``n`` and entry ``k``::
+
+   p = x_a[n] * x_b[n]                     25 bits
+   q = p * conj(x_c[n])                    38 bits
+   K[n][k] = sat(rne(q, 20), 16)
+
+The table in effect at slot ``n`` is used. The eight kernels of sample ``n``
+form the 256-bit history word ``n``, kernel ``k`` in bits ``[32k+31 : 32k]``
+with the real part in the lower half.
+
+History
+-------
+
+``H(m, k)`` is kernel ``k`` of sample ``m`` as the history holds it. After a
+core reset the four history SRAMs are cleared, so ``H(m, k) = 0`` for
+``m < 0``. Word ``m`` lives at address ``m mod 64`` in all four SRAMs.
+While the carrier is muted the history is not written (see *Mute*), and the
+estimate is forced to zero until the history has been refilled, so stale words
+are never used.
+
+Active set and coefficients
+---------------------------
+
+A block is four consecutive lags ``4j .. 4j+3`` (``j`` = 0 to 15) of one kernel
+``k`` for one branch ``b``. There are 512 blocks, with the block number
+``blk = 16k + j`` within a branch. A candidate is one (branch, kernel, lag):
+2,048 in all.
+
+Each branch has two active blocks, in slots ``s`` = 0 and 1, and four
+coefficients ``c[b][s][i]`` for each, where tap ``i`` covers lag ``4j_s + i``.
+After a core reset slot ``s`` of every branch holds kernel ``s`` at ``j = 0``,
+every coefficient is zero, and the generation count of every branch is zero.
+The generation count of a branch increases by one at each swap.
+
+Estimate
+--------
+
+For slot ``n`` and branch ``b``, with the active set and coefficients in effect
+at slot ``n``::
+
+   acc = sum over s in {0,1}, i in {0..3} of c[b][s][i] * H(n - 4j_s - i, k_s)
+   est_b[n] = sat(rne(acc, 13), 16)
+
+A tap at lag 0 takes ``K[n][k_s]`` from the kernel generator. While ``n`` lies
+in a muted span (see *Mute*), ``est_b[n] = 0``.
+
+Coefficients change only between slots, so one estimate never mixes two
+coefficient sets. Each tap's coefficient is read in the same cycle as its
+kernel and travels with it through the multiplier, so the pairing holds across
+a stall as well.
+
+Receive path
+------------
+
+For each branch the corrected sample and the residual are::
+
+   cor_b[n] = sat(rx_b[n] - est_b[n], 16)     if branch b is enabled at slot n
+   cor_b[n] = rx_b[n]                         otherwise
+   r_b[n]   = cor_b[n]
+
+Receive sample ``n`` of a branch is accepted only once slot ``n`` has started,
+and, if the branch is enabled at slot ``n``, only once ``est_b[n]`` is in the
+branch's estimate FIFO. A disabled branch therefore passes samples through and
+keeps counting them, so its index stays aligned with the transmit stream.
+
+The estimate FIFO of each branch holds four entries, each tagged with its
+sample index. An estimate is written only for slots at which the branch is
+enabled. A branch that is disabled while some of its enabled samples are still
+outstanding keeps those estimates, and those samples are corrected when they
+arrive.
+
+Slot schedule
+-------------
+
+Slot ``n`` starts when all of the following hold:
+
+* transmit sample ``n`` is held for every branch,
+* for every branch enabled at slot ``n``, receive samples up to ``n - 3`` have
+  been accepted (for ``n >= 3``),
+* the core is out of reset and the SRAM clear has ended.
+
+Otherwise the sequencer stalls every pipeline for a cycle and tests again. The
+decision is made one cycle ahead and registered. A pending configuration
+transfer is applied in the cycle in which the decision is made, either the last
+cycle of the previous slot or a stall cycle, and the decision uses the
+configuration that the transfer brings. The index of effect is ``n``. A
+transfer therefore never waits for a slot that only it can release, such as the
+disabling of a stopped branch.
+
+Stalls occur only between slots. A slot is 16 active cycles, numbered by the
+phase ``p`` = 0 to 15. With inputs always offered no slot stalls, so the core
+takes one sample every 16 cycles. At 61.44 Msps a sample arrives every 16.28
+cycles, and the sequencer stalls about once every 3.6 slots.
+
+The table gives the work of slot ``n`` by phase. Branch ``b`` belongs to MAC
+lane ``b / 2`` and uses the even phases if ``b`` is even, the odd ones if odd.
+Tap position ``t`` = 0 to 7 of a branch covers block slot ``t mod 2`` and tap
+``i = 3 - t/2``, so every branch reads its taps from the highest lag down, and
+any tap at lag 0 falls in position 6 or 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - work
+   * - 0
+     - transmit sample ``n`` taken from the four holding registers; residuals
+       ``r[n-3]`` latched for the update lane and the scanner
+   * - ``k`` (0 to 7)
+     - kernel ``k`` issued into the triple multiplier; ``K[n][k]`` is in the
+       kernel register from phase ``k + 5``
+   * - ``2t + (b mod 2)``
+     - tap ``t`` of branch ``b``: history SRAM ``b`` read at ``(n - lag) mod 64``
+       (or the kernel register at lag 0), coefficient read
+   * - 12
+     - history word ``n`` written to the odd SRAMs (1 and 3)
+   * - 13
+     - history word ``n`` written to the even SRAMs (0 and 2)
+   * - 14
+     - scanner read of the odd SRAMs
+   * - 15
+     - scanner read of the even SRAMs
+   * - phase 15 of slot ``n``, then slot ``n+1`` phases 0 to 8
+     - multiply, accumulate and round; ``est_b[n]`` enters the FIFO of branch
+       ``b`` by phase 8 of slot ``n + 1``
+
+History SRAM ``b`` thus gives eight MAC reads, one write and at most one
+scanner read in each slot, eleven of the sixteen cycles, against the budget of
+one write and fifteen reads. The scanner read follows the write, so a scan at
+lag 0 reads sample ``n`` itself. During a stall every SRAM repeats its last
+access, because the SRAM drives unknown read data after a cycle with its enable
+low, and the read register captures only in active cycles.
+
+Update lane
+-----------
+
+The update lane adapts branch ``b = m mod 4`` with the residual ``r_b[m]`` in
+slot ``m + 3``. Its operands are those of ``est_b[m]``: for tap ``t = 4s + i``,
+the coefficient ``c_t`` that ``est_b[m]`` used and ``x_t = k8(H(m - 4j_s - i,
+k_s))``. The proportionate gains and the normalizer need no error, so they are
+formed in slots ``m`` to ``m + 2``::
+
+   mag_t = min(32767, max(|c_t.i|, |c_t.q|))
+   g_t   = (mag_t >> 3) + G0                        13 bits
+   N     = sum over t of g_t * |x_t|2                31 bits
+   N'    = rne(N, 12) + DELTA + 256
+   R     = floor(2**32 / N')                         25 bits
+
+and in slot ``m + 3``::
+
+   u     = sat(rne(r_b[m] * R, 16), 24)
+   v_t   = g_t * conj(x_t)
+   w_t   = v_t * u
+   d_t   = sat(rne(w_t, 23 + MU), 16)
+   c_t   = sat(c_t + d_t, 16)
+
+The new coefficients are in effect from slot ``m + 4``. The step size is
+``2**-MU``. An update is made only if residual ``m`` is live (see *Mute*),
+branch ``b`` is enabled at slots ``m`` and ``m + 3``, and adaptation is enabled
+at slot ``m + 3``. ``MU``, ``G0`` and ``DELTA`` are those in effect at slot
+``m + 3``.
+
+Each set of operands carries the generation count of its branch. If the block
+of tap ``t`` has been swapped out since ``est_b[m]`` (see *Selector*), the
+update goes to that block's parked copy, not to the block that now holds the
+slot.
+
+Scanner
+-------
+
+The scanner has ``SCAN_LANES`` lanes (``L``), each with sixteen complex
+correlators. A window is ``2**W`` consecutive residual indices, aligned to a
+multiple of ``2**W``, with ``W`` from 7 to 10. The scan step ``s`` counts the
+windows that are counted (see below) modulo ``128 / L``. In step ``s``, lane
+``j`` covers the group ``g = s*L + j``: lag ``lag = g / 2``, branches
+``2*(g mod 2)`` and ``2*(g mod 2) + 1``, and all eight kernels. Two lanes cover
+one lag of every kernel and branch per window, so a full rescan of the 2,048
+candidates takes 64 windows, about 1.07 ms at 1,024 samples. The time scales
+inversely with ``L``.
+
+Lane ``j`` reads history SRAM ``j`` at ``(m - lag) mod 64`` in slot ``m``,
+rounds all eight kernels to 8 bits, and keeps them for slot ``m + 3``, when it
+forms for each of its branches ``b`` and kernels ``k``::
+
+   r'    = r_b[m] if branch b is enabled at slots m and m+3, else 0
+   A[b][k] += r' * conj(k8(H(m - lag, k)))
+   P[k]    += |k8(H(m - lag, k))|2
+
+At the end of a counted window, for each correlator and kernel::
+
+   a = sat(rne(A, W + 4), 16)
+   p = rne(P, W)                                    0 to 32768
+   S = 0 if p = 0, else min(65535, floor(|a|2 / (64 * p)))
+
+``S`` is the power that the candidate alone would cancel, per sample, in units
+of ``2**-16`` of full scale. A window is counted when every residual in it is
+live, the scanner is enabled, and ``W`` is unchanged, at every slot that
+processes one of its residuals. A window that is not counted is discarded: it
+gives no scores and the scan step does not advance.
+
+Selector
+--------
+
+The selector keeps the score of every block in the score SRAM. The score of a
+block is the sum, saturated at 65535, of the scores ``S`` of its four lags.
+When a window's lag is a multiple of four the block's score starts again from
+that lag's ``S``.
+
+An active block leaves the residual uncorrelated with its kernel, so its
+correlation says nothing of its strength. An active block is scored instead by
+the power that its coefficients cancel. For every active block the core keeps
+``q = rne(sum over its four taps of |c|2, 17)``, up to date with every update
+and restore. At the end of a counted window, with the coefficients as they
+stand after the last commit of the slot that processed the window's last
+residual::
+
+   E = min(65535, rne(q * p0[k], 7))
+
+where ``p0[k]`` is the kernel power ``p`` of lane 0 for the block's kernel.
+
+When a lane's lag is ``4j + 3``, the blocks ``(k, j)`` of each of its branches
+are complete. For each such branch ``b`` the selector takes the eligible block
+with the highest score that is not active in ``b`` (the lowest ``k`` on a tie),
+and the active slot with the lower ``E`` (slot 0 on a tie). If the candidate's
+score exceeds ``E + (E >> HYST)``, the candidate replaces that slot.
+
+A swap decided at the end of the window whose last residual is ``m_last``
+takes effect at slot ``n_s = m_last + 2**W + 4``, that is with the start of the
+second window after it. The selector reads the eligibility of every branch that
+it decides in slot ``m_last + 4``, reads the park SRAM words of the incoming
+block in slot ``n_s - 2``, and writes those of the outgoing block in slot
+``n_s + 3``. A host write that takes effect at index ``n`` is seen by a read
+made in slot ``n`` or later. From slot ``n_s`` the slot holds the new block, with
+its coefficients restored from the park SRAM of the branch. The outgoing
+block's coefficients take the updates that are still in flight for it (at most
+one, for residual ``n_s - 3`` to ``n_s - 1``), and are then written to the park
+SRAM. The generation count of the branch increases at ``n_s``.
+
+Park SRAM ``b`` holds every block of branch ``b``. Block ``blk`` takes words
+``2*blk`` and ``2*blk + 1``; word ``2*blk + h`` holds tap ``2h`` in bits
+``[31:0]`` and tap ``2h + 1`` in bits ``[63:32]``, each with the real part in
+the lower 16 bits.
+
+The score SRAM holds the scores in words 0 to 127 and the eligibility lists in
+words 128 to 135, so the selector's writes and the host's never meet on one
+word. Block ``(b, k, j)`` has the score number ``beta = (4j + b)*8 + k``; its
+score is bits ``[16*(beta mod 4) + 15 : 16*(beta mod 4)]`` of word
+``beta / 4``, and its eligibility bit is bit ``beta mod 64`` of word
+``128 + beta / 64``. A bit of 1 makes the block eligible.
+
+Mute
+----
+
+Setting the mute bit takes effect at the index ``M`` of its transfer, and
+clearing it at the index ``U`` of its transfer. The span ``M <= n < U + 64`` is
+muted:
+
+* ``est_b[n] = 0``, so from ``rx[M]`` the receive path passes samples through,
+  and exactly one corrected sample leaves for every received sample;
+* residuals with an index in the span are not live: they make no update, and
+  every scanner window that holds one is discarded;
+* history words ``M`` to ``U - 1`` are not written.
+
+Samples before ``M`` finish normally. The MAC lanes close after ``est[M-1]``
+and the update lane and the scanner after the residual of ``M - 1``. The root
+clock gates then stop the kernel generator, the history, the gather, the MAC
+lanes, the scanner and the update lane. At unmute the gates open, the pipeline
+valids and the operand delay lines are cleared, and the estimate stays zero for
+64 slots while the history refills. Coefficients, scores and the active set are
+kept. The selector is not gated, so a swap already decided still takes effect
+at its slot.
+
+Configuration
+-------------
+
+The configuration is one image, held in ``hclk`` registers. A write to
+``COMMIT`` or ``SRAM_CMD`` sends the whole image, as held data with a request
+toggle that is synchronized into the core. The core captures the image at once
+and applies it at the next slot boundary, in the cycle that decides whether
+the slot starts, or at once if the sequencer is waiting between slots. It then
+returns the status (the index of effect and any SRAM read data) with an
+acknowledge toggle. The transfer that brought the image records the sample
+index ``n`` of the slot that it preceded in ``CFG_INDEX``. Every field takes
+effect at that index, and the model follows it.
+
+After each reset of either domain the whole image is sent again, so that the
+core always runs the configuration that the register file reads back.
+
+An indirect SRAM access travels with the image and is made in the cycle after
+the image is applied, in the park or score SRAM that ``SRAM_ADDR`` selects.
+The selector uses those SRAMs only in phases 2 to 13, and never across a stall,
+so the access meets no access of the core.
+
+Resets
+------
+
+Both resets are synchronous to their own clocks and active low.
+
+``rst_n`` alone
+   Every core register returns to its reset value, the sample index restarts
+   at 0, and the nine SRAMs are cleared: the 64 history words in parallel
+   within the 256 park and score words. ``tx_ready`` and ``rx_ready`` stay low,
+   and ``cor_valid`` low, until the last registered copy of the reset and the
+   clear have ended. A level that says the core is unavailable crosses into
+   ``hclk``. While it is high an indirect SRAM access ends with an ERROR
+   response, a ``COMMIT`` completes at once, and an acknowledge is not
+   believed. When it falls the register file sends the image again and sets
+   ``STATUS.LISTS_LOST``. The eligibility lists were cleared with the score
+   SRAM, so no block can be swapped in until the host has written them again.
+   Both sources must restart at sample 0.
+
+``hresetn`` alone
+   The register file returns to its reset values, with ``LISTS_LOST`` set, and
+   sends that image once the reset ends. While ``hresetn`` is low its request
+   toggle loads the synchronized acknowledge, so the reset itself makes no
+   request. The core keeps its traffic, and the default image takes effect at
+   a recorded index. The AHB address-phase, ``ahb_hreadyout`` and ``ahb_hresp``
+   registers take ``hresetn`` directly, so the first transfer after the reset
+   is sampled.
+
+While ``rst_n`` is low the core's acknowledge toggle loads the synchronized
+request toggle, so the end of a core reset makes no acknowledge.
+
+Clocks and modes
+----------------
+
+``clk`` (1.0 GHz) and ``hclk`` (250 MHz) are asynchronous. Only the
+configuration image, the SRAM access, the status and the core-unavailable level
+cross, by the schemes above. In the ``shift`` mode both clocks come from one
+100 MHz tester clock and ``scan_en`` is high. Full scan uses eight chains
+balanced within one flop. A lockup latch (``DLLx1``) sits where a chain passes
+from the ``hclk`` tree to the ``clk`` tree, and no chain ends on the first stage
+of a synchronizer.
+
+Stall, clock gating and regions
+-------------------------------
+
+The sequencer registers the stall in one copy for each floorplan region. Each
+copy drives the clock-gate enables, SRAM enables and remaining register enables
+of its region in the next cycle. Register banks hold by clock gates
+(``pimc_icg``), not by feedback multiplexers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - units
+   * - 0, west band
+     - transmit holding registers, kernel generator
+   * - 1, west gap
+     - history SRAMs 0 and 1, their gather stage 1, coefficient file
+   * - 2, east gap
+     - history SRAMs 2 and 3, their gather stage 1, operand delay lines,
+       update lane
+   * - 3, channel
+     - gather stage 2, MAC lanes
+   * - 4, east band
+     - scanner lanes, selector, park and score SRAMs
+
+The receive path is not stalled: its estimate FIFOs decouple it from the
+slots.
+
+The root clock gates stop the kernel generator, history, gather, MAC lanes,
+scanner and update lane while the carrier is muted. Their enables come from
+registers on the ungated trunk beside the gates. Every branch of the tree,
+the always-on one included, passes one root gate, so the tree builder sees
+alike delays.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - macro
+     - count
+     - size (um)
+     - contents
+   * - history
+     - ``fakeram7_64x256``
+     - 4
+     - 33.25 x 46.8
+     - word ``m mod 64`` = eight kernels of sample ``m``
+   * - park
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - one per branch, two coefficients a word, every block
+   * - score
+     - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42.0
+     - block scores (words 0 to 127), eligibility lists (128 to 135)
+
+Neither macro has a write mask. Each has a plain model of the project's own
+(``rtl/sram/``), because ``fakeram7_64x256`` ships an empty stub and the
+``fakeram_256x64`` model ORs a write into the old word. Both models, like the
+macros' timing views, drive unknown read data after a cycle with the enable low.
+Each SRAM's read data is registered before any other logic.
+
+Both macros have typical-only timing views, so every timing figure that
+involves an SRAM is an estimate, and sign-off applies a 10% derate to them.
