@@ -19,29 +19,68 @@
     "rtl/pimc_scan_lane.sv",
     "rtl/pimc_select.sv",
     "rtl/pimc_update.sv",
+    "rtl/pimc_update_div.sv",
+    "rtl/pimc_update_tap.sv",
     "rtl/pimc_cfg.sv",
     "rtl/pimc_ahb.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "pimc_tb",
-    "files": ["tb/pimc_model.sv", "tb/pimc_tb.sv"],
+    "files": [
+      "tb/pimc_model.sv",
+      "tb/pimc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/pimc_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func/pimc.sdc"]},
-  "goal": {"figure": "bench_cycles_per_ksample", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func/pimc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_ksample",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

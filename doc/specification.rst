@@ -11,7 +11,7 @@ hard macro clocked at 1.0 GHz, with nine SRAMs and about 50,000 placed cells.
 
 This document is the functional specification and the plan. The ports, the
 register map and the outcome of every contention are in the *Kamet-PIMC
-interface* document. The reference model (``model/pimc_model.sv``) follows this
+interface* document. The reference model (``tb/pimc_model.sv``) follows this
 document bit for bit, and the testbench compares every corrected sample with
 it.
 
@@ -241,17 +241,22 @@ formed in slots ``m`` to ``m + 2``::
 
 and in slot ``m + 3``::
 
-   u     = sat(rne(r_b[m] * R, 16), 24)
-   v_t   = g_t * conj(x_t)
+   u     = sat(rne(r_b[m] * R, 20), 16)
+   v_t   = sat(rne(g_t * conj(x_t), 5), 16)
    w_t   = v_t * u
-   d_t   = sat(rne(w_t, 23 + MU), 16)
+   d_t   = sat(rne(w_t, 14 + MU), 16)
    c_t   = sat(c_t + d_t, 16)
 
 The new coefficients are in effect from slot ``m + 4``. The step size is
-``2**-MU``. An update is made only if residual ``m`` is live (see *Mute*),
-branch ``b`` is enabled at slots ``m`` and ``m + 3``, and adaptation is enabled
-at slot ``m + 3``. ``MU``, ``G0`` and ``DELTA`` are those in effect at slot
-``m + 3``.
+``2**-MU``. The scale is that of normalized LMS with the gains folded into the
+normalizer, ``d = 2**-MU * g * conj(x) * r / (N / 32)``, with ``u`` and ``v``
+narrowed to 16 bits so that one 16-bit complex multiplier serves each tap. An
+update is made only if residual ``m`` is live (see *Mute*), branch ``b`` is
+enabled at slots ``m`` and ``m + 3``, and adaptation is enabled at slot
+``m + 3``. ``MU`` is the value in effect at slot ``m + 3``. ``G0`` and
+``DELTA`` enter the gains and the normalizer, which are formed before the error
+arrives, so they are the values in effect at slot ``m``. Each new ``q`` is
+limited to 65535.
 
 Each set of operands carries the generation count of its branch. If the block
 of tap ``t`` has been swapped out since ``est_b[m]`` (see *Selector*), the
@@ -263,8 +268,10 @@ Scanner
 
 The scanner has ``SCAN_LANES`` lanes (``L``), each with sixteen complex
 correlators. A window is ``2**W`` consecutive residual indices, aligned to a
-multiple of ``2**W``, with ``W`` from 7 to 10. The scan step ``s`` counts the
-windows that are counted (see below) modulo ``128 / L``. In step ``s``, lane
+multiple of ``2**W``, with ``W`` from 7 to 10 as in effect at the slot whose
+index is the residual's. The scan step ``s`` is 0 after a reset and advances,
+modulo ``128 / L``, at every live residual index ``m > 0`` that starts a
+window. In step ``s``, lane
 ``j`` covers the group ``g = s*L + j``: lag ``lag = g / 2``, branches
 ``2*(g mod 2)`` and ``2*(g mod 2) + 1``, and all eight kernels. Two lanes cover
 one lag of every kernel and branch per window, so a full rescan of the 2,048
@@ -286,10 +293,11 @@ At the end of a counted window, for each correlator and kernel::
    S = 0 if p = 0, else min(65535, floor(|a|2 / (64 * p)))
 
 ``S`` is the power that the candidate alone would cancel, per sample, in units
-of ``2**-16`` of full scale. A window is counted when every residual in it is
-live, the scanner is enabled, and ``W`` is unchanged, at every slot that
-processes one of its residuals. A window that is not counted is discarded: it
-gives no scores and the scan step does not advance.
+of ``2**-16`` of full scale. A window is counted when it runs from a residual
+that starts a window to one that ends it (``(m + 1) mod 2**W = 0``) under one
+``W``, every residual in it is live, and the scanner is enabled in every slot
+``m + 3`` that processes one of them. A window that is not counted is
+discarded: it gives no scores.
 
 Selector
 --------
@@ -312,10 +320,16 @@ residual::
 where ``p0[k]`` is the kernel power ``p`` of lane 0 for the block's kernel.
 
 When a lane's lag is ``4j + 3``, the blocks ``(k, j)`` of each of its branches
-are complete. For each such branch ``b`` the selector takes the eligible block
+are complete. A block is decided only if the four windows that scanned its lags
+for its branches were all counted. For each such branch ``b`` the selector takes the eligible block
 with the highest score that is not active in ``b`` (the lowest ``k`` on a tie),
 and the active slot with the lower ``E`` (slot 0 on a tie). If the candidate's
 score exceeds ``E + (E >> HYST)``, the candidate replaces that slot.
+``HYST``, the active set and ``q`` are taken as they stand at the start of slot
+``m_last + 4``, after the commit that ends slot ``m_last + 3``. ``q`` is
+limited to 65535. While a swap of a branch is decided but not yet in effect,
+which can happen only after ``W`` has been made shorter, the selector makes no
+decision for that branch.
 
 A swap decided at the end of the window whose last residual is ``m_last``
 takes effect at slot ``n_s = m_last + 2**W + 4``, that is with the start of the
@@ -377,7 +391,12 @@ index ``n`` of the slot that it preceded in ``CFG_INDEX``. Every field takes
 effect at that index, and the model follows it.
 
 After each reset of either domain the whole image is sent again, so that the
-core always runs the configuration that the register file reads back.
+core always runs the configuration that the register file reads back. Within
+the image the triple table is 48 bits, entry ``k`` in bits ``6k+5 : 6k`` with
+``a`` in the lowest two bits, then ``b``, then ``c``.
+
+An indirect access to macro number 5 to 7 makes no access, and its read
+returns zero.
 
 An indirect SRAM access travels with the image and is made in the cycle after
 the image is applied, in the park or score SRAM that ``SRAM_ADDR`` selects.

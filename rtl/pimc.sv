@@ -274,7 +274,7 @@ module pimc
   );
 
   for (genvar lane = 0; lane < SCAN_LANES; lane++) begin : g_scan
-    pimc_scan_lane u_scan_lane (
+    pimc_scan_lane #(.SCAN_LANES(SCAN_LANES), .LANE(lane)) u_scan_lane (
       .clk          (clk_res),
       .rst_n        (rst_core_n[RG_EAST]),
       .test_en      (scan_en),

@@ -10,17 +10,22 @@ module pimc_clkroot (
   output logic clk_res
 );
 
-  logic [2:0] rst_hist;
-  logic       aon_en;
-  logic       dp_en;
-  logic       res_en;
+  logic aon_en;
+  logic dp_en;
+  logic res_en;
 
-  // stop the whole core three cycles into a reset, once every register has taken it
+  // Hold the always-on enable in a flop like the other two, because OpenSTA
+  // passes no edge through a clock gate whose enable is tied high.
+  DFFHQNx1_ASAP7_75t_L u_aon_enable (
+    .CLK (clk),
+    .D   (1'b0),
+    .QN  (aon_en)
+  );
+
+  // open both gates during reset so that every register takes it
   always_ff @(posedge clk) begin
-    rst_hist <= {rst_hist[1:0], rst_n};
-    aon_en <= rst_n | ~&(~rst_hist);
-    dp_en <= (rst_n | ~&(~rst_hist)) & (gate_dp_en | ~rst_n);
-    res_en <= (rst_n | ~&(~rst_hist)) & (gate_res_en | ~rst_n);
+    dp_en <= gate_dp_en | ~rst_n;
+    res_en <= gate_res_en | ~rst_n;
   end
 
   pimc_icg u_gate_aon (

@@ -17,3 +17,15 @@ module ICGx2_ASAP7_75t_L (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+module DFFHQNx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic D,
+  output logic QN
+);
+
+  always_ff @(posedge CLK) begin
+    QN <= ~D;
+  end
+
+endmodule
