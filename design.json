@@ -59,7 +59,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=mute +seed=1",
+      "+test=mute +seed=2",
+      "+test=config +seed=1",
+      "+test=config +seed=2",
+      "+test=swaps",
+      "+test=swaps_rescan",
+      "+test=flow +seed=1",
+      "+test=branches",
+      "+test=linerate"
     ]
   },
   "spec": "doc/specification.rst",
