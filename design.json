@@ -19,6 +19,7 @@
     "rtl/pimc_scan_lane.sv",
     "rtl/pimc_select.sv",
     "rtl/pimc_update.sv",
+    "rtl/pimc_update_csa.sv",
     "rtl/pimc_update_div.sv",
     "rtl/pimc_update_tap.sv",
     "rtl/pimc_cfg.sv",

@@ -2,7 +2,7 @@
 module pimc
   import pimc_pkg::*;
 #(
-  parameter int SCAN_LANES = 2
+  parameter int SCAN_LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -33,62 +33,65 @@ module pimc_update
   output logic [15:0] upd_q [2]
 );
 
-  // Residual m = n - 3 is processed in slot n. Each block slot takes its taps one a cycle, tap 3 first,
-  // through a pipeline that ends with q at the commit.
-  localparam logic [3:0] R_PHASE = 4'd1;
-  localparam logic [3:0] U_PHASE = 4'd2;
-  localparam logic [3:0] X_PHASE = 4'd2;
-  localparam logic [3:0] MAG_PHASE = 4'd3;
-  localparam logic [3:0] ADD_PHASE = 4'd8;
-  localparam logic [3:0] SUM_PHASE = 4'd10;
+  // Tap t of the branch adapted with slot n reaches the lane at phase 4 + (n mod 2) + 2t, from slot n
+  // into slot n + 1. Every such cycle shifts the operand chain, whether the tap came or not, so set m sits
+  // at a known depth in slot m + 3, when the tap pipeline reads it from entries 18 to 22.
+  localparam int DEPTH = 23;
+  localparam int READ_BASE = 18;
+  localparam logic [3:0] TAP_PHASE = 4'd4;
+  localparam logic [3:0] LOAD_PHASE = 4'd7;
+  localparam logic [3:0] LINE_PHASE = 4'd3;
   localparam logic [3:0] DECIDE_PHASE = 4'(COMMIT_PHASE - 1);
+  localparam logic [30:0] NORM_OFFSET = norm_offset();
 
   logic        pipe_clk;
-  logic        slot_clk;
-  logic        acc_clk;
+  logic        chain_clk;
   logic        ok_clk;
-  logic        u_clk;
+  logic        gen_clk;
+  logic        line_clk;
+  logic        floor_clk;
+  logic        work_clk;
+  logic        norm_clk;
+  logic        bank_clk;
 
-  // tap capture
-  logic        hit [2];
-  logic        pick;
-  cplx8_t      in_x;
-  cplx16_t     in_c;
-  logic        tap_seen;
-  logic [1:0]  tap_set;
-  logic [31:0] tap_slot;
+  // capture
+  logic        late;
+  logic [1:0]  set_branch;
+  logic        due;
+  logic        lane;
+  logic [2:0]  due_pos;
+  logic        tap_good;
+  cplx8_t      chain_x [DEPTH];
+  cplx16_t     chain_c [DEPTH];
+  logic        set_ok;
+  logic        set_ok_next;
+  logic [1:0]  set_gen;
+  logic [1:0]  set_gen_next;
+  logic        line_ok [2];
+  logic [1:0]  line_gen [2];
+  logic [11:0] line_g0 [2];
+  logic [11:0] last_g0;
+  logic [16:0] last_floor;
+  logic        last_zero;
 
-  logic        capture_valid;
-  logic [1:0]  capture_set;
-  logic [2:0]  capture_pos;
-  cplx8_t      capture_x;
-  cplx16_t     capture_c;
-  logic [1:0]  capture_gen;
-  logic [12:0] capture_mag_i;
-  logic [12:0] capture_mag_q;
-  logic [15:0] capture_power;
-
-  // normalizer
-  logic [1:0]  line_slot;
-  logic [11:0] floor_gain [4];
-  logic [15:0] reg_delta [2];
-  logic [11:0] front_g0;
+  // normalizer N, three stages behind the chain
   logic        gain_valid;
   logic        gain_first;
-  logic        gain_last;
-  logic [1:0]  gain_set;
   logic [12:0] gain_g;
+  logic [15:0] power_rows [11];
+  logic [15:0] power_sum;
+  logic [15:0] power_carry;
   logic [15:0] gain_power;
   logic        part_valid;
   logic        part_first;
-  logic        part_last;
-  logic [1:0]  part_set;
-  logic [20:0] part_lo;
-  logic [20:0] part_hi;
+  logic        sum_valid;
+  logic [30:0] part_sum;
+  logic [30:0] part_carry;
   logic [30:0] norm;
-  logic        norm_done;
-  logic [1:0]  norm_set;
-  logic [15:0] norm_delta;
+  logic        norm_tie;
+  logic [30:0] norm_rows [9];
+  logic [30:0] norm_tree_sum;
+  logic [30:0] norm_tree_carry;
   logic [18:0] norm_round;
   logic [19:0] norm_reg;
   logic        norm_least;
@@ -99,30 +102,17 @@ module pimc_update
   logic        div_done [2];
   logic [1:0]  div_set [2];
 
-  // operand sets, one for each m mod 4 and block slot
-  logic        chain_write [4][2];
-  logic        x_read;
-  logic        c_read;
-  logic [1:0]  gain_tap;
-  cplx8_t      tail_x [4][2];
-  cplx16_t     tap_c [4][2][4];
-  logic [3:0]  set_count [4];
-  logic [1:0]  set_gen [4];
-
-  // slot m + 3
+  // set m in slot m + 3
   logic [1:0]  branch;
-  cplx16_t     residual;
-  logic [24:0] recip;
-  logic signed [24:0] prod2_i;
-  logic signed [24:0] prod1_i;
-  logic signed [24:0] prod0_i;
-  logic signed [24:0] prod2_q;
-  logic signed [24:0] prod1_q;
-  logic signed [24:0] prod0_q;
-  logic signed [23:0] u_i;
-  logic signed [23:0] u_q;
-  logic        set_ok;
-  logic [3:0]  step_mu;
+  logic        work_ok;
+  logic [1:0]  work_gen;
+  logic [11:0] work_g0;
+  logic        parity;
+  logic [4:0]  read_select;
+  cplx8_t      read_x;
+  cplx16_t     read_c;
+  cplx16_t     new_coef;
+  cplx16_t     bank [8];
   logic        update;
 
   pimc_icg u_pipe_gate (
@@ -132,126 +122,216 @@ module pimc_update
     .gclk    (pipe_clk)
   );
 
-  // pick the lane that carries branch m mod 4
-  for (genvar lane = 0; lane < 2; lane++) begin : g_hit
-    assign hit[lane] = tap_valid[lane] & (tap_branch[lane] == tap_index[lane][1:0]);
-  end
+  // the set being captured: slot n from phase 4, slot n - 1 before
+  assign late = phase < TAP_PHASE;
+  assign set_branch = slot_n[1:0] - {1'b0, late};
+  assign due = phase[0] == set_branch[0];
+  assign due_pos = 3'((phase - TAP_PHASE - {3'd0, set_branch[0]}) >> 1);
+  assign lane = set_branch[1];
+  assign tap_good = tap_valid[lane] & (tap_branch[lane] == set_branch) & (tap_index[lane][1:0] == set_branch)
+                    & (tap_pos[lane] == due_pos);
 
-  assign pick = hit[1];
-  assign in_x = pick ? tap_k8[1] : tap_k8[0];
-  assign in_c = pick ? tap_coef[1] : tap_coef[0];
-  assign tap_seen = hit[0] | hit[1];
-  assign tap_set = pick ? tap_index[1][1:0] : tap_index[0][1:0];
-  assign tap_slot = pick ? tap_index[1] : tap_index[0];
-
-  // capture the tap with its magnitudes and |x|^2
-  always_ff @(posedge pipe_clk) begin
-    if (!rst_n | unmute_clear) begin
-      capture_valid <= 1'b0;
-    end else begin
-      capture_valid <= tap_seen;
-    end
-  end
-
-  always_ff @(posedge pipe_clk) begin
-    capture_set <= tap_set;
-    capture_pos <= pick ? tap_pos[1] : tap_pos[0];
-    capture_x <= in_x;
-    capture_c <= in_c;
-    capture_gen <= pick ? tap_gen[1] : tap_gen[0];
-    capture_mag_i <= mag8(in_c.i);
-    capture_mag_q <= mag8(in_c.q);
-    capture_power <= 16'(in_x.i) * 16'(in_x.i) + 16'(in_x.q) * 16'(in_x.q);
-  end
-
-  // G0 of the last four slots and DELTA of the last two
-  pimc_icg u_slot_gate (
+  // Shift the chain at every due tap. Each entry takes the complement of the one before, which saves an
+  // inverter a bit next to the kit's inverting flops, so odd entries hold inverted data.
+  pimc_icg u_chain_gate (
     .clk     (clk),
-    .en      (!stall & slot_start),
+    .en      (!stall & due),
     .test_en (test_en),
-    .gclk    (slot_clk)
+    .gclk    (chain_clk)
   );
 
-  always_ff @(posedge slot_clk) begin
-    line_slot <= slot_n[1:0];
-    floor_gain[0] <= g0;
-    reg_delta[0] <= delta;
-    for (int k = 1; k < 4; k++) begin
-      floor_gain[k] <= floor_gain[k - 1];
+  always_ff @(posedge chain_clk) begin
+    chain_x[0] <= tap_k8[lane];
+    chain_c[0] <= tap_coef[lane];
+    for (int e = 1; e < DEPTH; e++) begin
+      chain_x[e] <= ~chain_x[e - 1];
+      chain_c[e] <= ~chain_c[e - 1];
     end
-    reg_delta[1] <= reg_delta[0];
   end
 
-  // Taps of slot m reach the lane in slot m or m + 1, and take G0 of slot m. The lines shift at the end of
-  // the slot_start cycle, so line_slot, not slot_n, names the slot of entry 0.
-  assign front_g0 = (capture_set == line_slot) ? floor_gain[0] : floor_gain[1];
+  // check the taps of the set and keep its generation
+  assign set_ok_next = set_ok & (!due | tap_good);
+  assign set_gen_next = due ? tap_gen[lane] : set_gen;
 
-  // form the gain
-  always_ff @(posedge pipe_clk) begin
+  pimc_icg u_ok_gate (
+    .clk     (clk),
+    .en      (!rst_n | (!stall & (due | (phase == LINE_PHASE) | unmute_clear))),
+    .test_en (test_en),
+    .gclk    (ok_clk)
+  );
+
+  // The set completes by phase 3 of the next slot, and then moves to the line.
+  always_ff @(posedge ok_clk) begin
     if (!rst_n | unmute_clear) begin
+      set_ok <= 1'b0;
+      line_ok <= '{default: 1'b0};
+    end else if (phase == LINE_PHASE) begin
+      set_ok <= 1'b1;
+      line_ok[0] <= set_ok_next;
+      line_ok[1] <= line_ok[0];
+    end else begin
+      set_ok <= set_ok_next;
+    end
+  end
+
+  pimc_icg u_gen_gate (
+    .clk     (clk),
+    .en      (!stall & due),
+    .test_en (test_en),
+    .gclk    (gen_clk)
+  );
+
+  always_ff @(posedge gen_clk) begin
+    set_gen <= tap_gen[lane];
+  end
+
+  pimc_icg u_line_gate (
+    .clk     (clk),
+    .en      (!stall & (phase == LINE_PHASE)),
+    .test_en (test_en),
+    .gclk    (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_gen[0] <= set_gen_next;
+    line_gen[1] <= line_gen[0];
+    line_g0[0] <= last_g0;
+    line_g0[1] <= line_g0[0];
+  end
+
+  // G0 and DELTA + 256 of the slot before
+  pimc_icg u_floor_gate (
+    .clk     (clk),
+    .en      (!stall & (phase == 4'd15)),
+    .test_en (test_en),
+    .gclk    (floor_clk)
+  );
+
+  always_ff @(posedge floor_clk) begin
+    last_g0 <= g0;
+    last_floor <= 17'(delta) + 17'd256;
+    last_zero <= delta == 16'd0;
+  end
+
+  // gain and |x|^2 of the tap that entered the chain
+  always_ff @(posedge pipe_clk) begin
+    if (!rst_n) begin
       gain_valid <= 1'b0;
-    end else begin
-      gain_valid <= capture_valid;
-    end
-  end
-
-  always_ff @(posedge pipe_clk) begin
-    gain_first <= capture_pos == 3'd0;
-    gain_last <= capture_pos == 3'd7;
-    gain_set <= capture_set;
-    gain_g <= gain(capture_mag_i, capture_mag_q, front_g0);
-    gain_power <= capture_power;
-  end
-
-  // g * |x|^2 in two byte halves of |x|^2
-  always_ff @(posedge pipe_clk) begin
-    if (!rst_n | unmute_clear) begin
       part_valid <= 1'b0;
+      sum_valid <= 1'b0;
     end else begin
+      gain_valid <= due;
       part_valid <= gain_valid;
+      sum_valid <= part_valid;
     end
   end
+
+  always_ff @(posedge pipe_clk) begin
+    gain_first <= due_pos == 3'd0;
+  end
+
+  // |x|^2 as two folded squares: row 5s the squares of the bits, row 5s + 1 the terms with the sign bit,
+  // inverted, rows 5s + 2 to 5s + 4 the other products of two bits. Row 10 holds the corrections, 2**9.
+  for (genvar part = 0; part < 2; part++) begin : g_power
+    logic [7:0] y;
+
+    assign y = (part == 0) ? chain_x[0].i : chain_x[0].q;
+
+    for (genvar i = 0; i < 8; i++) begin : g_own
+      assign power_rows[5*part][2*i] = y[i];
+      assign power_rows[5*part][2*i + 1] = 1'b0;
+    end
+
+    assign power_rows[5*part + 1] = {1'b0, ~(y[6:0] & {7{y[7]}}), 8'd0};
+
+    for (genvar k = 0; k < 3; k++) begin : g_row
+      for (genvar c = 0; c < 16; c++) begin : g_bit
+        localparam int I = k + ((c > 7) ? c - 7 : 0);
+        localparam int J = c - 1 - I;
+        if (I < J && J <= 6) begin : g_term
+          assign power_rows[5*part + 2 + k][c] = y[I] & y[J];
+        end else begin : g_none
+          assign power_rows[5*part + 2 + k][c] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign power_rows[10] = 16'd512;
+
+  pimc_update_csa #(
+    .ROWS  (11),
+    .WIDTH (16),
+    .MASK  (power_mask())
+  ) u_power_tree (
+    .rows  (power_rows),
+    .sum   (power_sum),
+    .carry (power_carry)
+  );
+
+  // A tap formed at phase 4 or earlier belongs to the set of the slot before.
+  always_ff @(posedge pipe_clk) begin
+    gain_g <= capture_gain(chain_c[0], (phase <= TAP_PHASE) ? last_g0 : g0);
+    gain_power <= power_sum + power_carry;
+  end
+
+  // g * |x|^2 plus N in carry-save form, from the radix-4 digits of g. Each row's negative flag takes a free
+  // low bit of the next row, the last one a free bit of the offset row. N starts from 2**11 so that
+  // rne(N, 12) needs no add.
+  always_comb begin
+    norm_rows = '{default: '0};
+    for (int j = 0; j < 7; j++) begin
+      logic [2:0] digit;
+      digit = booth14({1'b0, gain_g}, j);
+      norm_rows[j] = norm_rows[j] | (31'(power_row(gain_power, digit)) << (2*j));
+      if (j < 6) begin
+        norm_rows[j + 1][2*j] = digit[2];
+      end else begin
+        norm_rows[7][2*j] = digit[2];
+      end
+    end
+    norm_rows[7] = norm_rows[7] | NORM_OFFSET;
+    norm_rows[8] = part_first ? 31'd2048 : norm;
+  end
+
+  pimc_update_csa #(
+    .ROWS  (9),
+    .WIDTH (31),
+    .MASK  (norm_mask())
+  ) u_norm_tree (
+    .rows  (norm_rows),
+    .sum   (norm_tree_sum),
+    .carry (norm_tree_carry)
+  );
 
   always_ff @(posedge pipe_clk) begin
     part_first <= gain_first;
-    part_last <= gain_last;
-    part_set <= gain_set;
-    part_lo <= gain_g * gain_power[7:0];
-    part_hi <= gain_g * gain_power[15:8];
   end
 
-  // accumulate N, starting from 2**11 so that rne(N, 12) needs no further add
-  pimc_icg u_acc_gate (
+  always_ff @(posedge pipe_clk) begin
+    part_sum <= norm_tree_sum;
+    part_carry <= norm_tree_carry;
+  end
+
+  pimc_icg u_norm_gate (
     .clk     (clk),
-    .en      (!stall & part_valid),
+    .en      (!stall & sum_valid),
     .test_en (test_en),
-    .gclk    (acc_clk)
+    .gclk    (norm_clk)
   );
 
-  always_ff @(posedge acc_clk) begin
-    norm <= (part_first ? 31'd2048 : norm) + 31'({part_hi, 8'd0}) + 31'(part_lo);
+  always_ff @(posedge norm_clk) begin
+    norm <= part_sum + part_carry;
+    norm_tie <= low_zero(part_sum[11:0], part_carry[11:0]);
   end
 
-  always_ff @(posedge pipe_clk) begin
-    if (!rst_n | unmute_clear) begin
-      norm_done <= 1'b0;
-    end else begin
-      norm_done <= part_valid & part_last;
-    end
-  end
+  // N' = rne(N, 12) + DELTA + 256 of the set of the slot before. Quotient bit 24 is set only for N' = 256.
+  assign norm_round = {norm[30:13], norm[12] & !norm_tie};
+  assign norm_reg = 20'(norm_round) + 20'(last_floor);
+  assign norm_least = (norm_round == 19'd0) & last_zero;
 
-  always_ff @(posedge pipe_clk) begin
-    norm_set <= part_set;
-  end
-
-  // N' = rne(N, 12) + DELTA + 256, with DELTA of slot m. Quotient bit 24 is set only for N' = 256.
-  assign norm_delta = (norm_set == line_slot) ? reg_delta[0] : reg_delta[1];
-  assign norm_round = {norm[30:13], norm[12] & (norm[11:0] != 12'd0)};
-  assign norm_reg = 20'(norm_round) + 20'(norm_delta) + 20'd256;
-  assign norm_least = (norm_round == 19'd0) & (norm_delta == 16'd0);
-
-  for (genvar parity = 0; parity < 2; parity++) begin : g_div
-    assign div_load[parity] = norm_done & (norm_set[0] == 1'(parity));
+  for (genvar p = 0; p < 2; p++) begin : g_div
+    assign div_load[p] = (phase == LOAD_PHASE) & (slot_n[0] != 1'(p));
 
     pimc_update_div u_div (
       .clk      (clk),
@@ -259,180 +339,100 @@ module pimc_update
       .test_en  (test_en),
       .stall    (stall),
       .clear    (unmute_clear),
-      .load     (div_load[parity]),
+      .load     (div_load[p]),
       .divisor  (norm_reg),
       .top_bit  (norm_least),
-      .load_set (norm_set),
-      .quotient (div_quotient[parity]),
-      .done     (div_done[parity]),
-      .set      (div_set[parity])
+      .load_set (slot_n[1:0] - 2'd1),
+      .quotient (div_quotient[p]),
+      .done     (div_done[p]),
+      .set      (div_set[p])
     );
   end
 
-  // branch of the residual in this slot, (n - 3) mod 4
-  always_ff @(posedge pipe_clk) begin
+  // take set m = n - 3 at phase 0 of slot n
+  assign parity = !slot_n[0];
+
+  pimc_icg u_work_gate (
+    .clk     (clk),
+    .en      (!rst_n | (!stall & slot_start)),
+    .test_en (test_en),
+    .gclk    (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    if (!rst_n | unmute_clear) begin
+      work_ok <= 1'b0;
+    end else begin
+      work_ok <= line_ok[1] & div_done[parity] & (div_set[parity] == slot_n[1:0] + 2'd1);
+    end
+  end
+
+  always_ff @(posedge work_clk) begin
     if (!rst_n) begin
       branch <= '0;
     end else begin
       branch <= slot_n[1:0] + 2'd1;
     end
+    work_gen <= line_gen[1];
+    work_g0 <= line_g0[1];
   end
 
-  assign x_read = (phase >= X_PHASE) & (phase <= X_PHASE + 4'd3);
-  assign c_read = (phase >= ADD_PHASE) & (phase <= ADD_PHASE + 4'd3);
-  assign gain_tap = 2'(MAG_PHASE + 4'd3 - phase);
-
-  // Each block slot keeps its four taps in arrival order, tap 3 first, in one chain for x and one for c.
-  // A chain shifts on every write and again when slot m + 3 takes its taps, so the tail holds the next
-  // tap. The gain reads c in place, five cycles before the add shifts it out.
-  for (genvar k = 0; k < 4; k++) begin : g_set
-    logic       meta_clk;
-    logic       restart;
-    logic [3:0] count;
-    logic [1:0] gen;
-
-    for (genvar s = 0; s < 2; s++) begin : g_slot
-      logic    x_clk;
-      logic    c_clk;
-      cplx8_t  chain_x [4];
-      cplx16_t chain_c [4];
-
-      assign chain_write[k][s] = capture_valid & (capture_set == 2'(k)) & (capture_pos[0] == 1'(s));
-
-      pimc_icg u_x_gate (
-        .clk     (clk),
-        .en      (!stall & (chain_write[k][s] | (x_read & (branch == 2'(k))))),
-        .test_en (test_en),
-        .gclk    (x_clk)
-      );
-
-      always_ff @(posedge x_clk) begin
-        chain_x[0] <= capture_x;
-        for (int e = 1; e < 4; e++) begin
-          chain_x[e] <= chain_x[e - 1];
-        end
-      end
-
-      pimc_icg u_c_gate (
-        .clk     (clk),
-        .en      (!stall & (chain_write[k][s] | (c_read & (branch == 2'(k))))),
-        .test_en (test_en),
-        .gclk    (c_clk)
-      );
-
-      always_ff @(posedge c_clk) begin
-        chain_c[0] <= capture_c;
-        for (int e = 1; e < 4; e++) begin
-          chain_c[e] <= chain_c[e - 1];
-        end
-      end
-
-      assign tail_x[k][s] = chain_x[3];
-      for (genvar e = 0; e < 4; e++) begin : g_entry
-        assign tap_c[k][s][e] = chain_c[e];
-      end
-    end
-
-    // count the taps of the set, from zero at the start of its slot
-    assign restart = unmute_clear | (slot_start & (slot_n[1:0] == 2'(k)));
-
-    pimc_icg u_meta_gate (
-      .clk     (clk),
-      .en      (!rst_n | (!stall & (restart | (capture_valid & (capture_set == 2'(k)))))),
-      .test_en (test_en),
-      .gclk    (meta_clk)
-    );
-
-    always_ff @(posedge meta_clk) begin
-      if (!rst_n | restart) begin
-        count <= '0;
-      end else begin
-        count <= count + 4'd1;
-      end
-      gen <= capture_gen;
-    end
-
-    assign set_count[k] = count;
-    assign set_gen[k] = gen;
-  end
-
-  // r * R in three pieces of R
-  assign residual = res_r[branch];
-  assign recip = div_quotient[branch[0]];
-
+  // Tap t is read at phase t + 1. Its depth depends on the taps of sets m + 2 and m + 3 that entered
+  // before it.
   always_ff @(posedge pipe_clk) begin
-    prod2_i <= residual.i * $signed({1'b0, recip[24:16]});
-    prod1_i <= residual.i * $signed({1'b0, recip[15:8]});
-    prod0_i <= residual.i * $signed({1'b0, recip[7:0]});
-    prod2_q <= residual.q * $signed({1'b0, recip[24:16]});
-    prod1_q <= residual.q * $signed({1'b0, recip[15:8]});
-    prod0_q <= residual.q * $signed({1'b0, recip[7:0]});
+    read_select <= read_depth(phase + 4'd1, slot_n[0]);
   end
 
-  // check that the set is whole and its reciprocal is ready
-  pimc_icg u_ok_gate (
-    .clk     (clk),
-    .en      (!rst_n | (!stall & (phase == R_PHASE))),
-    .test_en (test_en),
-    .gclk    (ok_clk)
+  always_comb begin
+    read_x = '0;
+    read_c = '0;
+    for (int e = 0; e < 5; e++) begin
+      if (read_select[e]) begin
+        read_x = read_x | (chain_x[READ_BASE + e] ^ {16{1'((READ_BASE + e) % 2)}});
+        read_c = read_c | (chain_c[READ_BASE + e] ^ {32{1'((READ_BASE + e) % 2)}});
+      end
+    end
+  end
+
+  pimc_update_tap u_tap (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_en     (test_en),
+    .stall       (stall),
+    .phase       (phase),
+    .x           (read_x),
+    .coef        (read_c),
+    .floor_gain  (work_g0),
+    .recip       (div_quotient[parity]),
+    .residual    (res_r),
+    .slot_branch (slot_n[1:0] + 2'd1),
+    .mu          (mu),
+    .new_coef    (new_coef),
+    .q           (upd_q)
   );
 
-  always_ff @(posedge ok_clk) begin
-    if (!rst_n) begin
-      set_ok <= 1'b0;
-    end else begin
-      set_ok <= (set_count[branch] == 4'd8) & div_done[branch[0]] & (div_set[branch[0]] == branch);
-    end
-  end
-
-  // u = sat(rne(r * R, 16), 24), held for the four taps of each block slot
-  pimc_icg u_u_gate (
+  // The new values arrive tap 0 first, at phases 5 to 12, and shift down the bank.
+  pimc_icg u_bank_gate (
     .clk     (clk),
-    .en      (!stall & (phase == U_PHASE)),
+    .en      (!stall & (phase >= 4'd5) & (phase <= 4'd12)),
     .test_en (test_en),
-    .gclk    (u_clk)
+    .gclk    (bank_clk)
   );
 
-  always_ff @(posedge u_clk) begin
-    u_i <= error_step(prod2_i, prod1_i, prod0_i);
-    u_q <= error_step(prod2_q, prod1_q, prod0_q);
-  end
-
-  // MU of this slot
-  always_ff @(posedge pipe_clk) begin
-    step_mu <= mu;
-  end
-
-  // two tap pipelines, one for each block slot
-  for (genvar s = 0; s < 2; s++) begin : g_tap
-    cplx16_t block_coef [4];
-
-    pimc_update_tap u_tap (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .test_en   (test_en),
-      .stall     (stall),
-      .x         (tail_x[branch][s]),
-      .coef_gain (tap_c[branch][s][gain_tap]),
-      .coef_add  (tap_c[branch][s][3]),
-      .g0        (floor_gain[3]),
-      .u_i       (u_i),
-      .u_q       (u_q),
-      .mu        (step_mu),
-      .sum_first (phase == SUM_PHASE),
-      .shift_en  (c_read),
-      .q_load    (phase == DECIDE_PHASE),
-      .coef_out  (block_coef),
-      .q_out     (upd_q[s])
-    );
-
-    for (genvar i = 0; i < 4; i++) begin : g_coef
-      assign upd_coef[4*s + i] = block_coef[i];
+  always_ff @(posedge bank_clk) begin
+    bank[0] <= new_coef;
+    for (int e = 1; e < 8; e++) begin
+      bank[e] <= bank[e - 1];
     end
+  end
+
+  for (genvar t = 0; t < 8; t++) begin : g_coef
+    assign upd_coef[4*(t % 2) + 3 - t/2] = bank[7 - t];
   end
 
   // commit at phase 14 when residual m is live, b is enabled at m and m + 3, and adaptation is on
-  assign update = (phase == DECIDE_PHASE) & res_valid & res_live & res_en[branch] & slot_en[branch] & adapt & set_ok;
+  assign update = (phase == DECIDE_PHASE) & res_valid & res_live & res_en[branch] & slot_en[branch] & adapt
+                  & work_ok;
 
   always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
@@ -442,47 +442,143 @@ module pimc_update
     end else begin
       upd_valid <= update;
       upd_branch <= branch;
-      upd_gen <= set_gen[branch];
+      upd_gen <= work_gen;
     end
   end
 
-  function automatic logic [12:0] mag8(input logic signed [15:0] value);
-    logic [15:0] magnitude;
-    magnitude = value[15] ? 16'(-value) : 16'(value);
-    return 13'(magnitude >> 3);
+  // g = (min(32767, max(|c.i|, |c.q|)) >> 3) + G0, formed as in the tap pipeline
+  function automatic logic [12:0] capture_gain(input cplx16_t value, input logic [11:0] floor_value);
+    logic [11:0] folded_i;
+    logic [11:0] folded_q;
+    logic        one_i;
+    logic        one_q;
+    logic [11:0] folded;
+    logic        one;
+    folded_i = value.i[14:3] ^ {12{value.i[15]}};
+    folded_q = value.q[14:3] ^ {12{value.q[15]}};
+    one_i = value.i[15] & (value.i[2:0] == 3'd0);
+    one_q = value.q[15] & (value.q[2:0] == 3'd0);
+    if (folded_i > folded_q) begin
+      folded = folded_i;
+      one = one_i;
+    end else if (folded_i < folded_q) begin
+      folded = folded_q;
+      one = one_q;
+    end else begin
+      folded = folded_i;
+      one = one_i | one_q;
+    end
+    return {1'b0, folded} + {1'b0, floor_value} + 13'(one & (folded != 12'hfff));
   endfunction
 
-  function automatic logic [12:0] gain(input logic [12:0] larger_i, input logic [12:0] larger_q, input logic [11:0] floor_value);
-    logic [12:0] larger;
-    logic [11:0] limited;
-    larger = (larger_i > larger_q) ? larger_i : larger_q;
-    limited = larger[12] ? 12'hfff : larger[11:0];
-    return {1'b0, limited} + {1'b0, floor_value};
+  function automatic logic [11*16-1:0] power_mask();
+    logic [11*16-1:0] mask;
+    int i;
+    int j;
+    mask = '0;
+    for (int part = 0; part < 2; part++) begin
+      for (int b = 0; b < 8; b++) begin
+        mask[(5*part)*16 + 2*b] = 1'b1;
+      end
+      for (int b = 0; b < 7; b++) begin
+        mask[(5*part + 1)*16 + b + 8] = 1'b1;
+      end
+      for (int k = 0; k < 3; k++) begin
+        for (int c = 0; c < 16; c++) begin
+          i = k + ((c > 7) ? c - 7 : 0);
+          j = c - 1 - i;
+          if (i < j && j <= 6) begin
+            mask[(5*part + 2 + k)*16 + c] = 1'b1;
+          end
+        end
+      end
+    end
+    mask[10*16 + 9] = 1'b1;
+    return mask;
   endfunction
 
-  // rne(r * R, 16) with ties to even, limited to 24 bits
-  function automatic logic signed [23:0] error_step(input logic signed [24:0] high, input logic signed [24:0] middle,
-                                                    input logic signed [24:0] low);
-    logic signed [40:0] total;
-    logic signed [24:0] rounded;
-    total = $signed({high, 16'd0}) + $signed({{8{middle[24]}}, middle, 8'd0}) + 41'(low) + 41'sd32768;
-    rounded = total[40:16];
-    rounded[0] = rounded[0] & (total[15:0] != 16'd0);
-    if (rounded > 25'sd8388607) begin
-      return 24'sh7fffff;
+  // whether a + b is zero in 12 bits
+  function automatic logic low_zero(input logic [11:0] a, input logic [11:0] b);
+    logic [11:0] match;
+    for (int i = 0; i < 12; i++) begin
+      match[i] = (a[i] ^ b[i]) == ((i == 0) ? 1'b0 : (a[i-1] | b[i-1]));
     end
-    if (rounded < -25'sd8388608) begin
-      return -24'sh800000;
+    return &match;
+  endfunction
+
+  // radix-4 digit j of a 14-bit value
+  function automatic logic [2:0] booth14(input logic [13:0] value, input int j);
+    logic [2:0] bits;
+    bits = {value[2*j + 1], value[2*j], (j == 0) ? 1'b0 : value[2*j - 1]};
+    return {bits[2], bits[1] ^ bits[0], (bits == 3'b100) | (bits == 3'b011)};
+  endfunction
+
+  // The digit times |x|^2 in one's complement with its sign bit inverted, 2**17 above the product less the
+  // negative flag.
+  function automatic logic [17:0] power_row(input logic [15:0] power, input logic [2:0] digit);
+    logic [17:0] chosen;
+    logic [17:0] signed_row;
+    chosen = digit[1] ? {2'b00, power} : digit[0] ? {1'b0, power, 1'b0} : 18'd0;
+    signed_row = digit[2] ? ~chosen : chosen;
+    return {~signed_row[17], signed_row[16:0]};
+  endfunction
+
+  // minus 2**17 for each row
+  function automatic logic [30:0] norm_offset();
+    logic [30:0] total;
+    total = '0;
+    for (int j = 0; j < 7; j++) begin
+      total = total - (31'd1 << (2*j + 17));
     end
-    return rounded[23:0];
+    return total;
+  endfunction
+
+  function automatic logic [9*31-1:0] norm_mask();
+    logic [9*31-1:0] mask;
+    mask = '0;
+    for (int j = 0; j < 7; j++) begin
+      for (int b = 0; b < 18; b++) begin
+        if (2*j + b < 31) begin
+          mask[j*31 + 2*j + b] = 1'b1;
+        end
+      end
+      if (j < 6) begin
+        mask[(j + 1)*31 + 2*j] = 1'b1;
+      end else begin
+        mask[7*31 + 2*j] = 1'b1;
+      end
+    end
+    mask[7*31 +: 31] = mask[7*31 +: 31] | norm_offset();
+    mask[8*31 +: 31] = '1;
+    return mask;
+  endfunction
+
+  // one-hot depth of tap (next_phase - 1) of set m, less 18, by the parity of slot n
+  function automatic logic [4:0] read_depth(input logic [3:0] next_phase, input logic odd);
+    int depth;
+    case (next_phase)
+      4'd1: depth = odd ? 22 : 21;
+      4'd2: depth = 21;
+      4'd3: depth = odd ? 21 : 20;
+      4'd4: depth = 20;
+      4'd5: depth = odd ? 19 : 20;
+      4'd6: depth = 19;
+      4'd7: depth = odd ? 18 : 19;
+      default: depth = 18;
+    endcase
+    return 5'(1 << (depth - READ_BASE));
   endfunction
 
   // checks
-  a_one_lane : assert property (@(posedge clk) disable iff (!rst_n) stall || !(hit[0] && hit[1]));
-  a_tap_slot : assert property (@(posedge clk) disable iff (!rst_n) stall || !tap_seen || tap_slot == slot_n || tap_slot == slot_n - 32'd1);
-  a_tap_order : assert property (@(posedge clk) disable iff (!rst_n) stall || !capture_valid || set_count[capture_set] == 4'(capture_pos));
-  a_norm_slot : assert property (@(posedge clk) disable iff (!rst_n) stall || !norm_done || norm_set == line_slot || norm_set == line_slot - 2'd1);
+  for (genvar l = 0; l < 2; l++) begin : g_check
+    a_tap_phase : assert property (@(posedge clk) disable iff (!rst_n)
+      stall || !tap_valid[l] || phase == 4'(TAP_PHASE + {3'd0, tap_branch[l][0]} + {tap_pos[l], 1'b0}));
+  end
+
+  a_tap_slot : assert property (@(posedge clk) disable iff (!rst_n)
+    stall || !due || !tap_good || tap_index[lane] == slot_n - {31'd0, late});
   a_set_ready : assert property (@(posedge clk) disable iff (!rst_n)
-    stall || phase != DECIDE_PHASE || !(res_valid && res_live && res_en[branch] && slot_en[branch] && adapt) || set_ok);
+    stall || phase != DECIDE_PHASE || !(res_valid && res_live && res_en[branch] && slot_en[branch] && adapt)
+    || work_ok);
 
 endmodule

@@ -12,8 +12,9 @@ module pimc_update_csa #(
   // Only the bits that MASK marks enter the tree. Each level reduces a column only down to the Dadda
   // height of that level, which keeps half adders rare. Carries out of the top column are dropped, so
   // sum + carry equals the sum of the rows modulo 2**WIDTH.
-  localparam int MAX_LEVELS = 12;
-  localparam int MAX_HEIGHT = ROWS + 2;
+  localparam int MAX_LEVELS = 8;
+  localparam int FIELD = 6;
+  localparam int ENTRY = 3 * FIELD;
 
   function automatic int start_height(input int column);
     int h;
@@ -41,27 +42,22 @@ module pimc_update_csa #(
     return 0;
   endfunction
 
-  function automatic int dadda(input int index);
-    int d;
-    d = 2;
-    for (int i = 0; i < index; i++) begin
-      d = d + d / 2;
-    end
-    return d;
-  endfunction
-
-  // Plan the levels up to `level` and return the full adders (what 0), half adders (1) or height (2) of
-  // one column there, or (what 3) the number of levels needed.
-  function automatic int plan(input int level, input int column, input int what);
+  // Plan every level at once: for each level and column the height, full adders and half adders, and in
+  // the last entry the number of levels.
+  function automatic logic [(MAX_LEVELS*WIDTH + 1)*ENTRY-1:0] make_plan();
+    logic [(MAX_LEVELS*WIDTH + 1)*ENTRY-1:0] result;
     int height [WIDTH];
     int fulls [WIDTH];
     int halves [WIDTH];
     int tallest;
-    int steps;
     int goal;
+    int next_goal;
     int excess;
     int f;
     int g;
+    int levels;
+    result = '0;
+    levels = MAX_LEVELS;
     for (int c = 0; c < WIDTH; c++) begin
       height[c] = start_height(c);
     end
@@ -72,14 +68,15 @@ module pimc_update_csa #(
           tallest = height[c];
         end
       end
-      if (what == 3 && tallest <= 2) begin
-        return l;
+      if (tallest <= 2 && levels == MAX_LEVELS) begin
+        levels = l;
       end
-      steps = 0;
-      while (dadda(steps) < tallest) begin
-        steps++;
+      goal = 2;
+      next_goal = 3;
+      while (next_goal < tallest) begin
+        goal = next_goal;
+        next_goal = next_goal + next_goal / 2;
       end
-      goal = (steps == 0) ? 2 : dadda(steps - 1);
       for (int c = 0; c < WIDTH; c++) begin
         excess = height[c] + ((c > 0) ? fulls[c-1] + halves[c-1] : 0) - goal;
         f = 0;
@@ -98,93 +95,97 @@ module pimc_update_csa #(
         end
         fulls[c] = f;
         halves[c] = g;
-      end
-      if (what != 3 && l == level) begin
-        if (what == 0) begin
-          return fulls[column];
-        end
-        if (what == 1) begin
-          return halves[column];
-        end
-        return height[column];
+        result[(l*WIDTH + c)*ENTRY +: ENTRY] = {FIELD'(g), FIELD'(f), FIELD'(height[c])};
       end
       for (int c = WIDTH - 1; c >= 0; c--) begin
         height[c] = height[c] - 2*fulls[c] - halves[c] + ((c > 0) ? fulls[c-1] + halves[c-1] : 0);
       end
     end
-    return (what == 3) ? MAX_LEVELS : 0;
+    result[MAX_LEVELS*WIDTH*ENTRY +: ENTRY] = ENTRY'(levels);
+    return result;
   endfunction
 
-  localparam int LEVELS = plan(0, 0, 3);
+  localparam logic [(MAX_LEVELS*WIDTH + 1)*ENTRY-1:0] PLAN = make_plan();
+  localparam int LEVELS = int'(PLAN[MAX_LEVELS*WIDTH*ENTRY +: ENTRY]);
 
-  logic [MAX_HEIGHT-1:0] bits [LEVELS + 1][WIDTH];
-  logic [MAX_HEIGHT-1:0] carries [LEVELS + 1][WIDTH];
-
-  // gather the marked bits of each column
-  for (genvar c = 0; c < WIDTH; c++) begin : g_gather
-    localparam int H = start_height(c);
-    for (genvar k = 0; k < MAX_HEIGHT; k++) begin : g_bit
-      if (k < H) begin : g_used
-        assign bits[0][c][k] = rows[start_row(c, k)][c];
-      end else begin : g_free
-        assign bits[0][c][k] = 1'b0;
-      end
+  // height of a column at a level, level LEVELS being the result
+  function automatic int height_at(input int level, input int column);
+    if (level == 0) begin
+      return start_height(column);
     end
-  end
+    return int'(PLAN[((level - 1)*WIDTH + column)*ENTRY +: FIELD])
+           - 2*int'(PLAN[((level - 1)*WIDTH + column)*ENTRY + FIELD +: FIELD])
+           - int'(PLAN[((level - 1)*WIDTH + column)*ENTRY + 2*FIELD +: FIELD])
+           + ((column > 0) ? int'(PLAN[((level - 1)*WIDTH + column - 1)*ENTRY + FIELD +: FIELD])
+                             + int'(PLAN[((level - 1)*WIDTH + column - 1)*ENTRY + 2*FIELD +: FIELD]) : 0);
+  endfunction
 
   // A column of the next level holds the bits passed through, then the sums, then the carries from the
-  // column below.
-  for (genvar l = 0; l < LEVELS; l++) begin : g_level
+  // column below. The full adders of a column take its bits as three runs and the half adders as two, so
+  // each level is a few vector operations.
+  for (genvar l = 0; l <= LEVELS; l++) begin : g_level
     for (genvar c = 0; c < WIDTH; c++) begin : g_column
-      localparam int H = plan(l, c, 2);
-      localparam int F = plan(l, c, 0);
-      localparam int G = plan(l, c, 1);
-      localparam int PASS = H - 3*F - 2*G;
-      localparam int FROM_BELOW = (c > 0) ? plan(l, c - 1, 0) + plan(l, c - 1, 1) : 0;
-      localparam int NEXT = PASS + F + G + FROM_BELOW;
+      localparam int SIZE = height_at(l, c);
 
-      for (genvar k = 0; k < PASS; k++) begin : g_pass
-        assign bits[l + 1][c][k] = bits[l][c][3*F + 2*G + k];
-      end
+      if (SIZE > 0) begin : g_bits
+        logic [SIZE-1:0] bits;
 
-      for (genvar f = 0; f < F; f++) begin : g_full
-        logic a;
-        logic b;
-        logic d;
-        assign a = bits[l][c][3*f];
-        assign b = bits[l][c][3*f + 1];
-        assign d = bits[l][c][3*f + 2];
-        assign bits[l + 1][c][PASS + f] = a ^ b ^ d;
-        assign carries[l][c][f] = (a & b) | (a & d) | (b & d);
-      end
+        if (l == 0) begin : g_gather
+          for (genvar k = 0; k < SIZE; k++) begin : g_bit
+            localparam int R = start_row(c, k);
+            assign bits[k] = rows[R][c];
+          end
+        end else begin : g_reduce
+          localparam int F = int'(PLAN[((l - 1)*WIDTH + c)*ENTRY + FIELD +: FIELD]);
+          localparam int G = int'(PLAN[((l - 1)*WIDTH + c)*ENTRY + 2*FIELD +: FIELD]);
+          localparam int PASS = height_at(l - 1, c) - 3*F - 2*G;
+          localparam int BF = (c > 0) ? int'(PLAN[((l - 1)*WIDTH + c - 1)*ENTRY + FIELD +: FIELD]) : 0;
+          localparam int BG = (c > 0) ? int'(PLAN[((l - 1)*WIDTH + c - 1)*ENTRY + 2*FIELD +: FIELD]) : 0;
 
-      for (genvar g = 0; g < G; g++) begin : g_half
-        logic a;
-        logic b;
-        assign a = bits[l][c][3*F + 2*g];
-        assign b = bits[l][c][3*F + 2*g + 1];
-        assign bits[l + 1][c][PASS + F + g] = a ^ b;
-        assign carries[l][c][F + g] = a & b;
-      end
+          if (PASS > 0) begin : g_pass
+            assign bits[PASS-1:0] = g_level[l - 1].g_column[c].g_bits.bits[3*F + 2*G +: PASS];
+          end
+          if (F > 0) begin : g_full
+            assign bits[PASS +: F] = g_level[l - 1].g_column[c].g_bits.bits[0 +: F]
+                                     ^ g_level[l - 1].g_column[c].g_bits.bits[F +: F]
+                                     ^ g_level[l - 1].g_column[c].g_bits.bits[2*F +: F];
+          end
+          if (G > 0) begin : g_half
+            assign bits[PASS + F +: G] = g_level[l - 1].g_column[c].g_bits.bits[3*F +: G]
+                                         ^ g_level[l - 1].g_column[c].g_bits.bits[3*F + G +: G];
+          end
 
-      for (genvar k = F + G; k < MAX_HEIGHT; k++) begin : g_no_carry
-        assign carries[l][c][k] = 1'b0;
-      end
-
-      for (genvar k = 0; k < FROM_BELOW; k++) begin : g_below
-        assign bits[l + 1][c][PASS + F + G + k] = carries[l][c - 1][k];
-      end
-
-      for (genvar k = NEXT; k < MAX_HEIGHT; k++) begin : g_free
-        assign bits[l + 1][c][k] = 1'b0;
+          // carries of the column below
+          if (BF > 0) begin : g_full_carry
+            logic [BF-1:0] a;
+            logic [BF-1:0] b;
+            logic [BF-1:0] d;
+            assign a = g_level[l - 1].g_column[c - 1].g_bits.bits[0 +: BF];
+            assign b = g_level[l - 1].g_column[c - 1].g_bits.bits[BF +: BF];
+            assign d = g_level[l - 1].g_column[c - 1].g_bits.bits[2*BF +: BF];
+            assign bits[PASS + F + G +: BF] = (a & b) | (a & d) | (b & d);
+          end
+          if (BG > 0) begin : g_half_carry
+            assign bits[PASS + F + G + BF +: BG] = g_level[l - 1].g_column[c - 1].g_bits.bits[3*BF +: BG]
+                                                   & g_level[l - 1].g_column[c - 1].g_bits.bits[3*BF + BG +: BG];
+          end
+        end
       end
     end
   end
 
   for (genvar c = 0; c < WIDTH; c++) begin : g_out
-    assign carries[LEVELS][c] = '0;
-    assign sum[c] = bits[LEVELS][c][0];
-    assign carry[c] = bits[LEVELS][c][1];
+    localparam int SIZE = height_at(LEVELS, c);
+    if (SIZE > 0) begin : g_sum
+      assign sum[c] = g_level[LEVELS].g_column[c].g_bits.bits[0];
+    end else begin : g_no_sum
+      assign sum[c] = 1'b0;
+    end
+    if (SIZE > 1) begin : g_carry
+      assign carry[c] = g_level[LEVELS].g_column[c].g_bits.bits[1];
+    end else begin : g_no_carry
+      assign carry[c] = 1'b0;
+    end
   end
 
 endmodule

@@ -11,30 +11,43 @@ module pimc_update_tap
   input  cplx16_t     coef,
   input  logic [11:0] floor_gain,
   input  logic [24:0] recip,
-  input  cplx16_t     residual,
+  input  cplx16_t     residual [4],
+  input  logic [1:0]  slot_branch,
   input  logic [3:0]  mu,
   output cplx16_t     new_coef,
   output logic [15:0] q [2]
 );
 
-  // Tap t is read at phase t + 1, forms g at t + 1 and v at t + 2, multiplies at t + 3, rounds and adds at
-  // t + 4 and squares at t + 5 and t + 6. The multiplier and the rounding stage first form u from r and R
-  // at phases 1 and 2.
-  localparam int W = 50;
-  localparam int PRODUCT_ROWS = 19;
-  localparam int SQUARE_ROWS = 19;
-  localparam int SQUARE_WIDTH = 32;
+  // Tap t is read at phase t + 1, forms g at t + 1 and the digits of v at t + 2, multiplies at t + 3,
+  // rounds and adds at t + 4 and squares at t + 5 and t + 6. Before the taps the same stages form u: the
+  // digits of R at phase 0, r * R at phase 1 and u at phase 2.
+  localparam int W = 46;
+  localparam int PRODUCT_ROWS = 24;
+  localparam int SQUARE_ROWS = 20;
+  localparam int SQUARE_WIDTH = 34;
   localparam logic [PRODUCT_ROWS*W-1:0] PRODUCT_MASK = product_mask();
   localparam logic [SQUARE_ROWS*SQUARE_WIDTH-1:0] SQUARE_MASK = square_mask();
+  localparam logic [W-1:0] OFFSET = offset();
+  localparam int GAIN_WIDTH = 21;
+  localparam logic [GAIN_WIDTH-1:0] GAIN_OFFSET = gain_offset();
+  localparam logic [7*GAIN_WIDTH-1:0] GAIN_MASK = gain_mask();
 
   logic               pipe_clk;
-  logic               digit_clk;
+  logic               step_clk;
   logic               coef_clk;
   logic               sum_clk [2];
 
-  // phase flags, one cycle ahead
-  logic               error_tree;
+  // flags of the next phase
+  logic               error_digits;
+  logic               value_tree;
+  logic [3:0]         error_pick;
+  logic [3:0]         high_pick;
   logic               error_round;
+  logic [3:0]         shift [2];
+  logic [14:0]        keep;
+  logic [15:0]        half;
+  logic               sum_first;
+  logic               sum_block;
 
   // gain and operand
   logic [12:0]        gain;
@@ -42,26 +55,27 @@ module pimc_update_tap
   logic signed [8:0]  gain_y;
   cplx16_t            gain_c;
 
-  // v = rne(g * conj(x), 5)
+  // radix-4 digits of v = rne(g * conj(x), 5), or of R
   cplx16_t            operand;
+  logic [2:0]         digit_a [8];
+  logic [2:0]         digit_b [8];
+  logic [2:0]         digit_r [5];
   cplx16_t            operand_c;
 
-  // multiplier digits, of u or of R
-  logic [2:0]         digit_i [8];
-  logic [2:0]         digit_q [8];
-  logic [2:0]         next_digit_i [8];
-  logic [2:0]         next_digit_q [8];
-  logic [3:0]         step_mu;
+  // error step u, kept before its limit
+  cplx16_t            step;
+  cplx16_t            step_raw;
+  logic [1:0]         step_high;
+  logic [1:0]         step_low;
 
   // carry-save product
   logic [W-1:0]       product_sum [2];
   logic [W-1:0]       product_carry [2];
   cplx16_t            product_c;
 
-  // rounding stage
-  cplx16_t            rounded;
-  cplx16_t            updated;
-  cplx16_t            step_c;
+  // rounding stage, new values before their limit
+  logic [20:0]        added [2];
+  logic [16:0]        fresh [2];
 
   // squares and block sums
   logic [SQUARE_WIDTH-1:0] square_rows [SQUARE_ROWS];
@@ -71,7 +85,7 @@ module pimc_update_tap
   logic [SQUARE_WIDTH-1:0] square_carry;
   logic [33:0]        block_sum [2];
   logic [33:0]        block_next;
-  logic               block_first;
+  logic               block_tie;
 
   pimc_icg u_pipe_gate (
     .clk     (clk),
@@ -80,13 +94,34 @@ module pimc_update_tap
     .gclk    (pipe_clk)
   );
 
+  // The first active cycle after a reset is phase 0.
   always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
-      error_tree <= 1'b0;
+      error_digits <= 1'b1;
+      value_tree <= 1'b1;
+      error_pick <= '0;
+      high_pick <= '0;
       error_round <= 1'b0;
+      shift[0] <= '0;
+      shift[1] <= '1;
+      keep <= '0;
+      half <= '0;
+      sum_first <= 1'b0;
+      sum_block <= 1'b0;
     end else begin
-      error_tree <= phase == 4'd0;
+      error_digits <= phase == 4'd15;
+      value_tree <= phase != 4'd0;
+      for (int b = 0; b < 4; b++) begin
+        error_pick[b] <= (phase == 4'd0) & (slot_branch == 2'(b));
+        high_pick[b] <= slot_branch == 2'(b);
+      end
       error_round <= phase == 4'd1;
+      shift[0] <= (phase == 4'd1) ? 4'd6 : mu;
+      shift[1] <= ~((phase == 4'd1) ? 4'd6 : mu);
+      keep <= ~(15'h7fff << ((phase == 4'd1) ? 4'd6 : mu));
+      half <= 16'd1 << ((phase == 4'd0) ? 4'd6 : mu);
+      sum_first <= (phase == 4'd4) | (phase == 4'd5);
+      sum_block <= phase[0];
     end
   end
 
@@ -98,80 +133,103 @@ module pimc_update_tap
     gain_c <= coef;
   end
 
-  // multiply by conj(x) and round to 16 bits
-  always_ff @(posedge pipe_clk) begin
-    operand.i <= gain_term(gain, 9'(gain_x));
-    operand.q <= gain_term(gain, gain_y);
-    operand_c <= gain_c;
-  end
+  // Multiply by conj(x), round to 16 bits and take the digits, or at phase 0 those of R. c travels
+  // inverted for one stage, which saves the inverters that plain copies need next to the kit's
+  // inverting flops, and at phase 0 it is set so that c is zero for u.
+  for (genvar part = 0; part < 2; part++) begin : g_operand
+    logic signed [8:0]       y;
+    logic [GAIN_WIDTH-1:0]   rows [7];
+    logic [GAIN_WIDTH-1:0]   tree_sum;
+    logic [GAIN_WIDTH-1:0]   tree_carry;
+    logic [GAIN_WIDTH-1:0]   product;
+    logic [15:0]             value;
 
-  // load the digits of R at phase 0 and those of u at phase 2
-  pimc_icg u_digit_gate (
-    .clk     (clk),
-    .en      (!stall & ((phase == 4'd0) | (phase == 4'd2))),
-    .test_en (test_en),
-    .gclk    (digit_clk)
-  );
+    assign y = (part == 0) ? 9'(gain_x) : gain_y;
 
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      if (error_round) begin
-        next_digit_i[j] = booth(rounded.i, j);
-        next_digit_q[j] = booth(rounded.q, j);
-      end else begin
-        next_digit_i[j] = booth_recip(recip, j);
-        next_digit_q[j] = (j < 3) ? 3'd0 : booth_recip(recip, j + 5);
+    // g * y + 16 from the radix-4 digits of y
+    always_comb begin
+      rows = '{default: '0};
+      for (int j = 0; j < 5; j++) begin
+        logic [2:0] digit;
+        digit = booth9(y, j);
+        rows[j] = GAIN_WIDTH'(gain_row(gain, digit)) << (2*j);
+        rows[5][2*j] = digit[2];
       end
+      rows[6] = GAIN_OFFSET;
+    end
+
+    pimc_update_csa #(
+      .ROWS  (7),
+      .WIDTH (GAIN_WIDTH),
+      .MASK  (GAIN_MASK)
+    ) u_gain_tree (
+      .rows  (rows),
+      .sum   (tree_sum),
+      .carry (tree_carry)
+    );
+
+    // rne(g * y, 5), at most 32760 in size
+    assign product = tree_sum + tree_carry;
+    assign value = {product[20:6], product[5] & (product[4:0] != 5'd0)};
+
+    if (part == 0) begin : g_real
+      assign operand.i = value;
+    end else begin : g_imag
+      assign operand.q = value;
     end
   end
 
-  always_ff @(posedge digit_clk) begin
-    digit_i <= next_digit_i;
-    digit_q <= next_digit_q;
-    step_mu <= mu;
+  always_ff @(posedge pipe_clk) begin
+    for (int j = 0; j < 8; j++) begin
+      digit_a[j] <= error_digits ? booth_recip(recip, j) : booth(operand.i, j);
+      digit_b[j] <= error_digits ? 3'd0 : booth(operand.q, j);
+    end
+    for (int j = 0; j < 5; j++) begin
+      digit_r[j] <= error_digits ? booth_recip(recip, j + 8) : 3'd0;
+    end
+    operand_c <= error_digits ? '1 : ~gain_c;
   end
 
   // products in carry-save form, r * R at phase 1 and v * u after
   for (genvar part = 0; part < 2; part++) begin : g_product
     logic [15:0]  first_m;
     logic [15:0]  second_m;
+    logic [15:0]  high_m;
     logic [W-1:0] rows [PRODUCT_ROWS];
     logic [W-1:0] tree_sum;
     logic [W-1:0] tree_carry;
 
-    // The real part takes v.i * u.i and v.q * (-u.q), the imaginary part v.q * u.i and v.i * u.q. For
-    // r * R both take the low digits of R in the first group and the high ones, 16 bits up, in the second.
-    if (part == 0) begin : g_real
-      assign first_m = error_tree ? residual.i : operand.i;
-      assign second_m = error_tree ? residual.i : operand.q;
-    end else begin : g_imag
-      assign first_m = error_tree ? residual.q : operand.q;
-      assign second_m = error_tree ? residual.q : operand.i;
+    // The real part takes v.i * u.i and v.q * (-u.q), the imaginary part v.i * u.q and v.q * u.i. For
+    // r * R both take the low digits of R in the first rows and the high ones, 16 bits up, in the last.
+    // One-hot flags pick r of branch m mod 4, so that the multiplexers fold into one level.
+    always_comb begin
+      first_m = (part == 0) ? (step.i & {16{value_tree}}) : (step.q & {16{value_tree}});
+      high_m = '0;
+      for (int b = 0; b < 4; b++) begin
+        first_m = first_m | (((part == 0) ? residual[b].i : residual[b].q) & {16{error_pick[b]}});
+        high_m = high_m | (((part == 0) ? residual[b].i : residual[b].q) & {16{high_pick[b]}});
+      end
     end
+
+    assign second_m = (part == 0) ? step.q : step.i;
 
     always_comb begin
       rows = '{default: '0};
       for (int j = 0; j < 8; j++) begin
-        logic [2:0]  second_digit;
-        logic [16:0] first_row;
-        logic [16:0] second_row;
-        second_digit = digit_q[j];
-        if (part == 0 && !error_tree) begin
-          second_digit[2] = !second_digit[2];
-        end
-        first_row = booth_row(first_m, digit_i[j]);
-        second_row = booth_row(second_m, second_digit);
-        rows[j] = W'(first_row) << (2*j);
-        rows[16][2*j] = digit_i[j][2];
-        if (error_tree && j >= 3) begin
-          rows[8 + j] = W'(second_row) << (2*j + 10);
-          rows[17][2*j + 10] = second_digit[2];
-        end else begin
-          rows[8 + j] = W'(second_row) << (2*j);
-          rows[17][2*j] = second_digit[2];
-        end
+        logic [2:0] second_digit;
+        second_digit = digit_b[j];
+        second_digit[2] = second_digit[2] ^ (part == 0);
+        rows[j] = W'(booth_row(first_m, digit_a[j])) << (2*j);
+        rows[8 + j] = W'(booth_row(second_m, second_digit)) << (2*j);
+        rows[21][2*j] = digit_a[j][2];
+        rows[22][2*j] = second_digit[2];
       end
-      rows[18] = offset(error_tree, step_mu);
+      for (int j = 0; j < 5; j++) begin
+        rows[16 + j] = W'(booth_row(high_m, digit_r[j])) << (2*j + 16);
+        rows[22][2*j + 16] = digit_r[j][2];
+      end
+      rows[21] = rows[21] | (W'(half & 16'hfffd) << 13);
+      rows[23] = OFFSET | (W'(half[1]) << 14);
     end
 
     pimc_update_csa #(
@@ -190,71 +248,75 @@ module pimc_update_tap
     end
   end
 
+  // c, back in true form
   always_ff @(posedge pipe_clk) begin
-    product_c <= operand_c;
+    product_c <= ~operand_c;
   end
 
-  // round at 14 + MU bits (20 for u), then add to the coefficient
+  // Round at 14 + MU bits, or at 20 for u, and add c. The rounded step of a tap never needs its limit: over
+  // every g, x and r its largest size is 31713. So only c + d is limited, and u goes the same way with c = 0.
   for (genvar part = 0; part < 2; part++) begin : g_round
-    logic signed [15:0] c;
-    logic [3:0]         shift;
-    logic               low_carry;
-    logic               tie;
-    logic [20:0]        high_sum;
-    logic [20:0]        high_carry;
-    logic [20:0]        whole;
-    logic               above;
-    logic               below;
-    logic               lowest;
-    logic               lowest_carry;
-    logic [15:0]        add_sum;
-    logic [15:0]        add_carry;
-    logic [15:0]        add_upper;
-    logic [16:0]        added;
-    logic signed [15:0] step;
-    logic signed [15:0] result;
+    logic [20:0] c;
+    logic        low_carry;
+    logic        tie;
+    logic [20:0] high_sum;
+    logic [20:0] high_carry;
+    logic        lowest;
+    logic        rounded_low;
+    logic        late_carry;
+    logic [19:0] add_sum;
+    logic [19:0] add_carry;
+    logic [19:0] add_upper;
+    logic [3:0]  part_shift;
 
-    assign c = (part == 0) ? step_c.i : step_c.q;
-    assign shift = error_round ? 4'd6 : step_mu;
+    assign c = 21'((part == 0) ? product_c.i : product_c.q);
 
-    // carry into bit 14 + shift and exact ties, both from the carry-save form
-    assign low_carry = below_carry(product_sum[part], product_carry[part], shift);
-    assign tie = below_zero(product_sum[part], product_carry[part], shift);
+    // The second part keeps its copy of the shift inverted, so that the two copies stay apart and each
+    // drives half of the shifters.
+    assign part_shift = (part == 0) ? shift[0] : ~shift[1];
+
+    // carry into bit 14 + shift, and whether the bits below it are zero, from the carry-save form
+    assign low_carry = below_carry(product_sum[part][28:0], product_carry[part][28:0], keep);
+    assign tie = below_zero(product_sum[part][28:0], product_carry[part][28:0], keep);
 
     // the 21 bits from 14 + shift up
-    assign high_sum = 21'(product_sum[part][W-1:14] >> shift);
-    assign high_carry = 21'(product_carry[part][W-1:14] >> shift);
-    assign whole = high_sum + high_carry + 21'(low_carry);
-    assign above = !whole[20] & (whole[19:15] != 5'd0);
-    assign below = whole[20] & (whole[19:15] != 5'h1f);
+    assign high_sum = 21'(product_sum[part][W-1:14] >> part_shift);
+    assign high_carry = 21'(product_carry[part][W-1:14] >> part_shift);
 
-    // Bit 0 of the rounded value is cleared on a tie. The add to c takes the rest in carry-save form, with
-    // the carry out of bit 0 in the free low bit of the carry row.
+    // Bit 0 of the rounded value is cleared on a tie. c goes in with the rest in carry-save form. Of the
+    // carries out of bit 0, the early one takes the free low bit of the carry row and the late one, from the
+    // low bits or c, enters the adder last; at most one of them is set.
     assign lowest = high_sum[0] ^ high_carry[0] ^ low_carry;
-    assign lowest_carry = (high_sum[0] & high_carry[0]) | (high_sum[0] & low_carry) | (high_carry[0] & low_carry);
-    assign add_sum = {c[15], c[15:1]} ^ high_sum[16:1] ^ high_carry[16:1];
-    assign add_carry = {(c[15:1] & high_sum[15:1]) | (c[15:1] & high_carry[15:1]) | (high_sum[15:1] & high_carry[15:1]),
-                        lowest_carry};
-    assign add_upper = add_sum + add_carry + 16'(c[0] & lowest & !tie);
-    assign added = {add_upper, c[0] ^ (lowest & !tie)};
+    assign rounded_low = lowest & !tie;
+    assign late_carry = ((high_sum[0] ^ high_carry[0]) & low_carry) | (c[0] & rounded_low);
+    assign add_sum = c[20:1] ^ high_sum[20:1] ^ high_carry[20:1];
+    assign add_carry = {(c[19:1] & high_sum[19:1]) | (c[19:1] & high_carry[19:1])
+                        | (high_sum[19:1] & high_carry[19:1]), high_sum[0] & high_carry[0]};
+    assign add_upper = late_add(add_sum, add_carry, late_carry);
+    assign added[part] = {add_upper, c[0] ^ rounded_low};
+  end
 
-    assign step = above ? 16'sh7fff : below ? -16'sh8000 : {whole[15:1], lowest & !tie};
-    assign result = above ? limit_high(c) : below ? limit_low(c) : sat16(added);
+  // u at phase 2, its limit applied as the multiplier takes it
+  pimc_icg u_step_gate (
+    .clk     (clk),
+    .en      (!stall & error_round),
+    .test_en (test_en),
+    .gclk    (step_clk)
+  );
 
-    if (part == 0) begin : g_real
-      assign rounded.i = step;
-      assign updated.i = result;
-    end else begin : g_imag
-      assign rounded.q = step;
-      assign updated.q = result;
+  always_ff @(posedge step_clk) begin
+    for (int part = 0; part < 2; part++) begin
+      step_high[part] <= !added[part][20] & (added[part][19:15] != 5'd0);
+      step_low[part] <= added[part][20] & (added[part][19:15] != 5'h1f);
     end
+    step_raw.i <= added[0][15:0];
+    step_raw.q <= added[1][15:0];
   end
 
-  always_ff @(posedge pipe_clk) begin
-    step_c <= product_c;
-  end
+  assign step.i = limit(step_raw.i, step_high[0], step_low[0]);
+  assign step.q = limit(step_raw.q, step_high[1], step_low[1]);
 
-  // new values at phases 4 to 11, held to the commit
+  // New values at phases 4 to 11. A new value stays within 17 bits before its limit.
   pimc_icg u_coef_gate (
     .clk     (clk),
     .en      (!stall & (phase >= 4'd4) & (phase <= 4'd11)),
@@ -263,29 +325,46 @@ module pimc_update_tap
   );
 
   always_ff @(posedge coef_clk) begin
-    new_coef <= updated;
+    fresh[0] <= added[0][16:0];
+    fresh[1] <= added[1][16:0];
   end
 
-  // |c|^2 in carry-save form, with the signed corrections of both squares folded into 2**17
-  always_comb begin
-    square_rows = '{default: '0};
-    for (int part = 0; part < 2; part++) begin
-      logic [15:0] y;
-      y = (part == 0) ? new_coef.i : new_coef.q;
-      for (int i = 0; i < 16; i++) begin
-        square_rows[9*part][2*i] = y[i];
-      end
-      for (int i = 0; i < 15; i++) begin
-        square_rows[9*part + 1][i + 16] = !(y[i] & y[15]);
-      end
-      for (int i = 0; i < 14; i++) begin
-        for (int j = i + 1; j < 15; j++) begin
-          square_rows[9*part + square_row(i, j)][i + j + 1] = y[i] & y[j];
+  assign new_coef.i = sat16(fresh[0]);
+  assign new_coef.q = sat16(fresh[1]);
+
+  // |c|^2 plus the block's sum so far, in carry-save form. Row 9s holds the squares of the bits, row 9s + 1
+  // the terms with the sign bit, inverted, and rows 9s + 2 to 9s + 8 the other products of two bits, one a
+  // column. The corrections of the inverted terms of both squares add up to 2**17, in row 18. Block slot s
+  // takes the taps at phases 5 + s, 7 + s, 9 + s and 11 + s, and its first sum starts from 2**16, the
+  // rounding offset of q.
+  for (genvar part = 0; part < 2; part++) begin : g_square
+    logic [15:0] y;
+
+    assign y = (part == 0) ? new_coef.i : new_coef.q;
+
+    for (genvar i = 0; i < 16; i++) begin : g_own
+      assign square_rows[9*part][2*i] = y[i];
+      assign square_rows[9*part][2*i + 1] = 1'b0;
+    end
+    assign square_rows[9*part][33:32] = 2'd0;
+
+    assign square_rows[9*part + 1] = {3'd0, ~(y[14:0] & {15{y[15]}}), 16'd0};
+
+    for (genvar k = 0; k < 7; k++) begin : g_row
+      for (genvar c = 0; c < SQUARE_WIDTH; c++) begin : g_bit
+        localparam int I = k + ((c > 15) ? c - 15 : 0);
+        localparam int J = c - 1 - I;
+        if (I < J && J <= 14) begin : g_term
+          assign square_rows[9*part + 2 + k][c] = y[I] & y[J];
+        end else begin : g_none
+          assign square_rows[9*part + 2 + k][c] = 1'b0;
         end
       end
     end
-    square_rows[18][17] = 1'b1;
   end
+
+  assign square_rows[18] = SQUARE_WIDTH'(1) << 17;
+  assign square_rows[19] = sum_first ? 34'd65536 : block_sum[sum_block];
 
   pimc_update_csa #(
     .ROWS  (SQUARE_ROWS),
@@ -302,12 +381,14 @@ module pimc_update_tap
     square_carry <= square_tree_carry;
   end
 
-  // Block slot s sums at phases 6 + s, 8 + s, 10 + s and 12 + s. The first sum starts from 2**16, the
-  // rounding offset of q.
-  assign block_first = phase <= 4'd7;
-  assign block_next = (block_first ? 34'd65536 : block_sum[phase[0]]) + 34'(square_sum) + 34'(square_carry);
+  // add up, and round q at once, with the tie found from the carry-save form
+  assign block_next = square_sum + square_carry;
+  assign block_tie = sum_zero(square_sum[16:0], square_carry[16:0]);
 
   for (genvar s = 0; s < 2; s++) begin : g_block
+    logic [33:0] total;
+    logic [15:0] value;
+
     pimc_icg u_sum_gate (
       .clk     (clk),
       .en      (!rst_n | (!stall & (phase >= 4'd6) & (phase <= 4'd13) & (phase[0] == 1'(s)))),
@@ -316,41 +397,89 @@ module pimc_update_tap
     );
 
     always_ff @(posedge sum_clk[s]) begin
-      block_sum[s] <= block_next;
+      total <= block_next;
     end
 
     always_ff @(posedge sum_clk[s]) begin
       if (!rst_n) begin
-        q[s] <= '0;
+        value <= '0;
       end else begin
-        q[s] <= block_q(block_next);
+        value <= block_q(block_next[33:17], block_tie);
       end
     end
+
+    assign block_sum[s] = total;
+    assign q[s] = value;
   end
 
-  // g = (min(32767, max(|c.i|, |c.q|)) >> 3) + G0
+  // g = (min(32767, max(|c.i|, |c.q|)) >> 3) + G0. |c| >> 3 is the one's complement of c >> 3, plus one
+  // when c is negative with its low three bits clear. The larger one's complement wins (on a tie either
+  // part's one), and that one rides as the carry into the add of G0, dropped where |c| >> 3 would be 4096.
   function automatic logic [12:0] tap_gain(input cplx16_t value, input logic [11:0] floor_value);
-    logic [12:0] larger_i;
-    logic [12:0] larger_q;
-    logic [12:0] larger;
-    larger_i = magnitude8(value.i);
-    larger_q = magnitude8(value.q);
-    larger = (larger_i > larger_q) ? larger_i : larger_q;
-    return {1'b0, larger[12] ? 12'hfff : larger[11:0]} + {1'b0, floor_value};
+    logic [11:0] folded_i;
+    logic [11:0] folded_q;
+    logic        one_i;
+    logic        one_q;
+    logic [11:0] folded;
+    logic        one;
+    folded_i = value.i[14:3] ^ {12{value.i[15]}};
+    folded_q = value.q[14:3] ^ {12{value.q[15]}};
+    one_i = value.i[15] & (value.i[2:0] == 3'd0);
+    one_q = value.q[15] & (value.q[2:0] == 3'd0);
+    if (folded_i > folded_q) begin
+      folded = folded_i;
+      one = one_i;
+    end else if (folded_i < folded_q) begin
+      folded = folded_q;
+      one = one_q;
+    end else begin
+      folded = folded_i;
+      one = one_i | one_q;
+    end
+    return {1'b0, folded} + {1'b0, floor_value} + 13'(one & (folded != 12'hfff));
   endfunction
 
-  // |v| >> 3, from 0 to 4096
-  function automatic logic [12:0] magnitude8(input logic signed [15:0] value);
-    logic [15:0] folded;
-    folded = value ^ {16{value[15]}};
-    return folded[15:3] + 13'(value[15] & (value[2:0] == 3'd0));
+  // radix-4 digit j of a 9-bit value
+  function automatic logic [2:0] booth9(input logic [8:0] value, input int j);
+    logic [9:0] wide;
+    logic [2:0] bits;
+    wide = {value[8], value};
+    bits = {wide[2*j + 1], wide[2*j], (j == 0) ? 1'b0 : wide[2*j - 1]};
+    return {bits[2], bits[1] ^ bits[0], (bits == 3'b100) | (bits == 3'b011)};
   endfunction
 
-  // rne(g * x, 5), at most 32760 in size
-  function automatic logic [15:0] gain_term(input logic [12:0] g, input logic signed [8:0] x);
-    logic signed [23:0] product;
-    product = $signed({1'b0, g}) * x + 24'sd16;
-    return {product[20:6], product[5] & (product[4:0] != 5'd0)};
+  // the digit times g, in the form of booth_row, 2**14 above
+  function automatic logic [14:0] gain_row(input logic [12:0] g, input logic [2:0] digit);
+    logic [14:0] chosen;
+    logic [14:0] signed_row;
+    chosen = digit[1] ? {2'b00, g} : digit[0] ? {1'b0, g, 1'b0} : 15'd0;
+    signed_row = digit[2] ? ~chosen : chosen;
+    return {~signed_row[14], signed_row[13:0]};
+  endfunction
+
+  // minus 2**14 for each row, plus the rounding offset 16
+  function automatic logic [GAIN_WIDTH-1:0] gain_offset();
+    logic [GAIN_WIDTH-1:0] total;
+    total = GAIN_WIDTH'(16);
+    for (int j = 0; j < 5; j++) begin
+      total = total - (GAIN_WIDTH'(1) << (2*j + 14));
+    end
+    return total;
+  endfunction
+
+  function automatic logic [7*GAIN_WIDTH-1:0] gain_mask();
+    logic [7*GAIN_WIDTH-1:0] mask;
+    mask = '0;
+    for (int j = 0; j < 5; j++) begin
+      for (int b = 0; b < 15; b++) begin
+        if (2*j + b < GAIN_WIDTH) begin
+          mask[j*GAIN_WIDTH + 2*j + b] = 1'b1;
+        end
+      end
+      mask[5*GAIN_WIDTH + 2*j] = 1'b1;
+    end
+    mask[6*GAIN_WIDTH +: GAIN_WIDTH] = gain_offset();
+    return mask;
   endfunction
 
   // radix-4 digit j of a 16-bit value: {negative, once, twice}
@@ -379,19 +508,18 @@ module pimc_update_tap
     return {~signed_row[16], signed_row[15:0]};
   endfunction
 
-  // constant row: minus 2**16 for each Booth row, plus the rounding offset 2**(13 + shift)
-  function automatic logic [W-1:0] offset(input logic error, input logic [3:0] shift);
+  // Offset row: minus 2**16 for each Booth row. The rounding offset, 2**19 for u or 2**(13 + MU), takes a
+  // free bit of the first flag row, except 2**14, which takes the clear bit 14 of the offset row.
+  function automatic logic [W-1:0] offset();
     logic [W-1:0] total;
     total = '0;
     for (int j = 0; j < 8; j++) begin
-      total = total - (W'(1) << (2*j + 16));
-      if (error && j >= 3) begin
-        total = total - (W'(1) << (2*j + 26));
-      end else begin
-        total = total - (W'(1) << (2*j + 16));
-      end
+      total = total - (W'(2) << (2*j + 16));
     end
-    return total + (error ? (W'(1) << 19) : (W'(1) << (13 + shift)));
+    for (int j = 0; j < 5; j++) begin
+      total = total - (W'(1) << (2*j + 32));
+    end
+    return total;
   endfunction
 
   function automatic logic [PRODUCT_ROWS*W-1:0] product_mask();
@@ -399,72 +527,98 @@ module pimc_update_tap
     logic [W-1:0]              constant;
     mask = '0;
     for (int j = 0; j < 8; j++) begin
-      for (int b = 0; b < 17; b++) begin
-        mask[j*W + 2*j + b] = 1'b1;
-        mask[(8 + j)*W + 2*j + b] = 1'b1;
-        if (j >= 3) begin
-          mask[(8 + j)*W + 2*j + 10 + b] = 1'b1;
-        end
-      end
-      mask[16*W + 2*j] = 1'b1;
-      mask[17*W + 2*j] = 1'b1;
-      if (j >= 3) begin
-        mask[17*W + 2*j + 10] = 1'b1;
-      end
+      mask[j*W + 2*j +: 17] = '1;
+      mask[(8 + j)*W + 2*j +: 17] = '1;
+      mask[21*W + 2*j] = 1'b1;
+      mask[22*W + 2*j] = 1'b1;
+      mask[21*W + 13 + 2*j] = 1'b1;
+      mask[21*W + 14 + 2*j] = 1'b1;
     end
-    constant = offset(1'b1, 4'd0);
-    for (int s = 0; s < 16; s++) begin
-      constant = constant | offset(1'b0, 4'(s));
+    for (int j = 0; j < 5; j++) begin
+      mask[(16 + j)*W + 2*j + 16 +: 17] = '1;
+      mask[22*W + 2*j + 16] = 1'b1;
     end
-    mask[18*W +: W] = constant;
+    constant = offset() | (W'(1) << 14);
+    mask[23*W +: W] = constant;
     return mask;
-  endfunction
-
-
-  // Cross terms of a square go to rows 2 to 8, one a column.
-  function automatic int square_row(input int i, input int j);
-    return 2 + i - ((i + j > 14) ? i + j - 14 : 0);
   endfunction
 
   function automatic logic [SQUARE_ROWS*SQUARE_WIDTH-1:0] square_mask();
     logic [SQUARE_ROWS*SQUARE_WIDTH-1:0] mask;
+    int i;
+    int j;
     mask = '0;
     for (int part = 0; part < 2; part++) begin
-      for (int i = 0; i < 16; i++) begin
-        mask[(9*part)*SQUARE_WIDTH + 2*i] = 1'b1;
+      for (int b = 0; b < 16; b++) begin
+        mask[(9*part)*SQUARE_WIDTH + 2*b] = 1'b1;
       end
-      for (int i = 0; i < 15; i++) begin
-        mask[(9*part + 1)*SQUARE_WIDTH + i + 16] = 1'b1;
+      for (int b = 0; b < 15; b++) begin
+        mask[(9*part + 1)*SQUARE_WIDTH + b + 16] = 1'b1;
       end
-      for (int i = 0; i < 14; i++) begin
-        for (int j = i + 1; j < 15; j++) begin
-          mask[(9*part + square_row(i, j))*SQUARE_WIDTH + i + j + 1] = 1'b1;
+      for (int k = 0; k < 7; k++) begin
+        for (int c = 0; c < SQUARE_WIDTH; c++) begin
+          i = k + ((c > 15) ? c - 15 : 0);
+          j = c - 1 - i;
+          if (i < j && j <= 14) begin
+            mask[(9*part + 2 + k)*SQUARE_WIDTH + c] = 1'b1;
+          end
         end
       end
     end
     mask[18*SQUARE_WIDTH + 17] = 1'b1;
+    mask[19*SQUARE_WIDTH +: SQUARE_WIDTH] = '1;
     return mask;
   endfunction
 
-
-  // carry into bit 14 + shift of a + b: the bits above are made to propagate
-  function automatic logic below_carry(input logic [W-1:0] a, input logic [W-1:0] b, input logic [3:0] shift);
-    logic [28:0] keep;
-    logic [29:0] total;
-    for (int i = 0; i < 29; i++) begin
-      keep[i] = i < 14 + int'(shift);
+  // Carry into bit 14 + shift of a + b, by a tree over the generate and propagate pairs. keep marks bits 14
+  // to 28 below that bit, and the bits above are made to propagate.
+  function automatic logic below_carry(input logic [28:0] a, input logic [28:0] b, input logic [14:0] low);
+    logic [28:0] mask;
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    mask = {low, 14'h3fff};
+    generate_bits = {3'b000, a & b & mask};
+    propagate_bits = {3'b111, a | b | ~mask};
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 31; i >= span; i = i - 2*span) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
     end
-    total = {1'b0, a[28:0] | ~keep} + {1'b0, b[28:0] & keep};
-    return total[29];
+    return generate_bits[31];
   endfunction
 
   // whether a + b is zero in the bits below 14 + shift
-  function automatic logic below_zero(input logic [W-1:0] a, input logic [W-1:0] b, input logic [3:0] shift);
+  function automatic logic below_zero(input logic [28:0] a, input logic [28:0] b, input logic [14:0] low);
+    logic [28:0] mask;
     logic [28:0] match;
+    mask = {low, 14'h3fff};
     for (int i = 0; i < 29; i++) begin
-      match[i] = ((a[i] ^ b[i]) == ((i == 0) ? 1'b0 : (a[i-1] | b[i-1]))) | (i >= 14 + int'(shift));
+      match[i] = ((a[i] ^ b[i]) == ((i == 0) ? 1'b0 : (a[i-1] | b[i-1]))) | !mask[i];
     end
     return &match;
+  endfunction
+
+  // first + second + late, with the carry-in at the end of a parallel-prefix carry tree
+  function automatic logic [19:0] late_add(input logic [19:0] first, input logic [19:0] second, input logic late);
+    logic [19:0] propagate;
+    logic [19:0] group_g;
+    logic [19:0] group_p;
+    logic [19:0] result;
+    propagate = first ^ second;
+    group_g = first & second;
+    group_p = propagate;
+    for (int span = 1; span < 20; span = span * 2) begin
+      for (int i = 19; i >= span; i--) begin
+        group_g[i] = group_g[i] | (group_p[i] & group_g[i - span]);
+        group_p[i] = group_p[i] & group_p[i - span];
+      end
+    end
+    result[0] = propagate[0] ^ late;
+    for (int i = 1; i < 20; i++) begin
+      result[i] = propagate[i] ^ (group_g[i - 1] | (group_p[i - 1] & late));
+    end
+    return result;
   endfunction
 
   function automatic logic signed [15:0] sat16(input logic [16:0] value);
@@ -474,20 +628,23 @@ module pimc_update_tap
     return value[15:0];
   endfunction
 
-  // sat(c + 32767, 16) and sat(c - 32768, 16)
-  function automatic logic signed [15:0] limit_high(input logic signed [15:0] c);
-    return c[15] ? c + 16'sh7fff : 16'sh7fff;
+  function automatic logic signed [15:0] limit(input logic [15:0] value, input logic high, input logic low);
+    return (value & {16{!high & !low}}) | (high ? 16'sh7fff : 16'sh0000) | (low ? -16'sh8000 : 16'sh0000);
   endfunction
 
-  function automatic logic signed [15:0] limit_low(input logic signed [15:0] c);
-    return c[15] ? -16'sh8000 : {1'b1, c[14:0]};
+  // whether a + b is zero in 17 bits
+  function automatic logic sum_zero(input logic [16:0] a, input logic [16:0] b);
+    logic [16:0] match;
+    for (int i = 0; i < 17; i++) begin
+      match[i] = (a[i] ^ b[i]) == ((i == 0) ? 1'b0 : (a[i-1] | b[i-1]));
+    end
+    return &match;
   endfunction
 
   // q = min(65535, rne(sum, 17)), from a sum that already holds 2**16
-  function automatic logic [15:0] block_q(input logic [33:0] total);
+  function automatic logic [15:0] block_q(input logic [16:0] upper, input logic tie);
     logic [16:0] rounded_q;
-    rounded_q = total[33:17];
-    rounded_q[0] = rounded_q[0] & (total[16:0] != 17'd0);
+    rounded_q = {upper[16:1], upper[0] & !tie};
     return rounded_q[16] ? 16'hffff : rounded_q[15:0];
   endfunction
 

@@ -1,6 +1,13 @@
 // Kamet-PIMC top-level testbench
 module pimc_tb;
 
+  // the design's default number of scanner lanes, which the model must match
+  localparam int SCAN_LANES = 1;
+
+  // slots by which a scan of the restricted blocks is complete
+  localparam int SWAP_SETTLED = SCAN_LANES == 1 ? 4200 : 3000;
+
+
   import pimc_pkg::*;
   import pimc_model_pkg::*;
 
@@ -1666,7 +1673,7 @@ module pimc_tb;
         sram_read(b, 2 * (16 * 2 + 0) + 1, "park word of block (2,0)");
       end
       sram_read(SCORE_MACRO, 3, "score word");
-      run_until(3200);
+      run_until(SWAP_SETTLED + 200);
       drain_and_check();
       if (model.swaps() < 4) begin
         fail($sformatf("only %0d swaps, at least one a branch expected", model.swaps()));
@@ -1674,12 +1681,12 @@ module pimc_tb;
       found = 0;
       for (int b = 0; b < 4; b++) begin
         for (int s = 0; s < 2; s++) begin
-          if (model.active_k_at(3000, b, s) == 6 && model.active_j_at(3000, b, s) == 2) begin
+          if (model.active_k_at(SWAP_SETTLED, b, s) == 6 && model.active_j_at(SWAP_SETTLED, b, s) == 2) begin
             found++;
           end
         end
-        note($sformatf("branch %0d active at 3000: (%0d,%0d) (%0d,%0d)", b, model.active_k_at(3000, b, 0),
-                       model.active_j_at(3000, b, 0), model.active_k_at(3000, b, 1), model.active_j_at(3000, b, 1)));
+        note($sformatf("branch %0d active at %0d: (%0d,%0d) (%0d,%0d)", b, SWAP_SETTLED, model.active_k_at(SWAP_SETTLED, b, 0),
+                       model.active_j_at(SWAP_SETTLED, b, 0), model.active_k_at(SWAP_SETTLED, b, 1), model.active_j_at(SWAP_SETTLED, b, 1)));
       end
       if (found != 4) begin
         fail("block (6,2) is not active in every branch");
@@ -1692,9 +1699,9 @@ module pimc_tb;
       real received [4];
       real level;
       bit kept;
-      localparam int RESCAN = 64 * 128;
+      localparam int RESCAN = 128 / SCAN_LANES * 128;
       scene_two_paths(0.5, 0.3);
-      watchdog_cycles = 450000;
+      watchdog_cycles = 40 * RESCAN + 50000;
       bring_up();
       load_lists(all_eligible());
       reg_write(ADDR_STEP, 32'h0000_0204);
@@ -1959,7 +1966,7 @@ module pimc_tb;
       repeat (4) void'(next_random(stream));
     end
     sample_key ^= longint'(seed) << 20;
-    model = new(2);
+    model = new(SCAN_LANES);
     note($sformatf("seed %0d", seed));
     bench = new();
     bench.check_k8();
