@@ -1,0 +1,81 @@
+# Kamet-PIMC flow targets
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NUM_CORES ?= 4
+WORK_HOME ?= $(CURDIR)/build/flow
+
+include flow/config.mk
+
+RESULTS = $(WORK_HOME)/results/asap7/pimc/base
+LOGS = $(WORK_HOME)/logs/asap7/pimc/base
+REPORTS = $(WORK_HOME)/reports/asap7/pimc/base
+
+# Keep DFFHQx4 out of mapping, because it has no scan twin. The platform
+# assigns DONT_USE_CELLS itself, so it goes on the command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) TMPDIR=/tmp \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+export FLOW_HOME PLATFORM_DIR NUM_CORES PIMC_ROOT DONT_USE
+export RESULTS_DIR = $(RESULTS)
+export LOG_DIR = $(LOGS)
+export REPORTS_DIR = $(REPORTS)
+
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+STAGE_TCL = flow/common.tcl flow/settings.tcl
+
+.PHONY: all synth floorplan scan pdn global place check-floorplan early bench lint clean-flow
+
+all: place check-floorplan
+
+# synthesis
+synth: $(RESULTS)/1_2_yosys.v
+
+$(RESULTS)/1_2_yosys.v: $(VERILOG_FILES) flow/config.mk constraints/func/pimc.sdc
+	$(ORFS) synth
+
+# floorplan, scan flops, power grid, placement
+floorplan: $(RESULTS)/2_1_floorplan.odb
+scan: $(RESULTS)/2_2_scan.odb
+pdn: $(RESULTS)/2_3_pdn.odb
+global: $(RESULTS)/3_1_global.odb
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_2_yosys.v flow/floorplan.tcl $(STAGE_TCL) constraints/func/pimc.sdc
+	mkdir -p $(LOGS) $(REPORTS)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(RESULTS)/2_2_scan.odb: $(RESULTS)/2_1_floorplan.odb flow/scan.tcl $(STAGE_TCL)
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/2_2_scan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(RESULTS)/2_3_pdn.odb: $(RESULTS)/2_2_scan.odb flow/pdn.tcl $(STAGE_TCL)
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log; test $${PIPESTATUS[0]} -eq 0
+
+$(RESULTS)/3_1_global.odb: $(RESULTS)/2_3_pdn.odb flow/global_place.tcl flow/stitch.tcl $(STAGE_TCL) constraints/func/pimc.sdc
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global.log; test $${PIPESTATUS[0]} -eq 0
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_1_global.odb flow/place.tcl flow/image.tcl $(STAGE_TCL) constraints/func/pimc.sdc
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log; test $${PIPESTATUS[0]} -eq 0
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(RESULTS)/3_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.txt; test $${PIPESTATUS[0]} -eq 0
+
+# constraints and taps before routing
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/pimc.toml -j $(NUM_CORES) --early $(RESULTS)/3_place.odb
+
+bench:
+	signoff run signoff/pimc.toml --only lock,design,bench --out build/signoff-bench
+
+# the SRAM models stand in for the macros, as in the sign-off configuration
+lint:
+	verilator --lint-only --top-module pimc $(PIMC_FILES) rtl/sram/fakeram7_64x256.sv \
+		rtl/sram/fakeram_256x64.sv tb/models/asap7_cells.sv
+
+clean-flow:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,34 @@
+# Kamet-PIMC floorplan and placement settings
+
+# outline
+set ::pimc(utilization) 52.0
+set ::pimc(aspect) 1.5
+set ::pimc(core_margin) 1.08
+
+# Place the history columns as fractions of the core width, so that the plan's
+# 219 um outline puts them at 50 and 133 um with a 50 um channel between.
+set ::pimc(hist_west_x) [expr {50.0 / 219.0}]
+set ::pimc(hist_east_x) [expr {133.0 / 219.0}]
+set ::pimc(halo) 2.0
+
+# standard-cell rows and taps
+set ::pimc(site) asap7sc7p5t
+set ::pimc(tap_distance) 25
+
+# signal routing and pins
+set ::pimc(min_layer) M2
+set ::pimc(max_layer) M7
+set ::pimc(pin_hor_layer) M4
+set ::pimc(pin_ver_layer) M5
+
+# scan
+set ::pimc(chains) 8
+set ::pimc(lockup_cell) DLLx1_ASAP7_75t_L
+set ::pimc(scan_out_buffer) BUFx2_ASAP7_75t_L
+
+# placement
+set ::pimc(place_density) 0.62
+
+# Repair the worst fifth of the failing endpoints at placement, to bound the
+# run time while the RTL still misses by more than a cell or two.
+set ::pimc(repair_tns) 20
