@@ -28,14 +28,38 @@ export REPORTS_DIR = $(REPORTS)
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 STAGE_TCL = flow/common.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan scan pdn global place check-floorplan early bench lint clean-flow
+.PHONY: all synth floorplan scan pdn global place check-floorplan early bench lint clean-flow xcheck xcheck-selftest ci ci-signoff ci-flow FORCE
 
 all: place check-floorplan
+
+# Stages restart when the content of their inputs changes, not their dates:
+# each stamp is rewritten only when the hashes of its inputs differ.
+STAMPS = $(WORK_HOME)/stamps
+define stamp
+	@mkdir -p $(STAMPS)
+	@md5sum $(1) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+$(STAMPS)/synth.md5: FORCE
+	$(call stamp,$(PIMC_FILES) design.json flow/config.mk constraints/func/pimc.sdc)
+$(STAMPS)/floorplan.md5: FORCE
+	$(call stamp,flow/floorplan.tcl $(STAGE_TCL) constraints/func/pimc.sdc)
+$(STAMPS)/scan.md5: FORCE
+	$(call stamp,flow/scan.tcl $(STAGE_TCL))
+$(STAMPS)/pdn.md5: FORCE
+	$(call stamp,flow/pdn.tcl $(STAGE_TCL))
+$(STAMPS)/global.md5: FORCE
+	$(call stamp,flow/global_place.tcl flow/stitch.tcl $(STAGE_TCL) constraints/func/pimc.sdc)
+$(STAMPS)/place.md5: FORCE
+	$(call stamp,flow/place.tcl flow/image.tcl $(STAGE_TCL) constraints/func/pimc.sdc)
+
+FORCE:
 
 # synthesis
 synth: $(RESULTS)/1_2_yosys.v
 
-$(RESULTS)/1_2_yosys.v: $(VERILOG_FILES) flow/config.mk constraints/func/pimc.sdc
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.md5
 	$(ORFS) synth
 
 # floorplan, scan flops, power grid, placement
@@ -45,20 +69,20 @@ pdn: $(RESULTS)/2_3_pdn.odb
 global: $(RESULTS)/3_1_global.odb
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_2_yosys.v flow/floorplan.tcl $(STAGE_TCL) constraints/func/pimc.sdc
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/floorplan.md5
 	mkdir -p $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RESULTS)/2_2_scan.odb: $(RESULTS)/2_1_floorplan.odb flow/scan.tcl $(STAGE_TCL)
+$(RESULTS)/2_2_scan.odb: $(RESULTS)/2_1_floorplan.odb $(STAMPS)/scan.md5
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/2_2_scan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RESULTS)/2_3_pdn.odb: $(RESULTS)/2_2_scan.odb flow/pdn.tcl $(STAGE_TCL)
+$(RESULTS)/2_3_pdn.odb: $(RESULTS)/2_2_scan.odb $(STAMPS)/pdn.md5
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RESULTS)/3_1_global.odb: $(RESULTS)/2_3_pdn.odb flow/global_place.tcl flow/stitch.tcl $(STAGE_TCL) constraints/func/pimc.sdc
+$(RESULTS)/3_1_global.odb: $(RESULTS)/2_3_pdn.odb $(STAMPS)/global.md5
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_1_global.odb flow/place.tcl flow/image.tcl $(STAGE_TCL) constraints/func/pimc.sdc
+$(RESULTS)/3_place.odb: $(RESULTS)/3_1_global.odb $(STAMPS)/place.md5
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log; test $${PIPESTATUS[0]} -eq 0
 
 # floorplan and scan targets on the placed design
@@ -79,3 +103,29 @@ lint:
 
 clean-flow:
 	rm -rf $(WORK_HOME)
+
+# four-state reset simulation of the synthesized netlist
+xcheck: $(RESULTS)/1_2_yosys.v
+	scripts/reset_xcheck.sh $(RESULTS)/1_2_yosys.v build/xcheck
+
+# the reset check must reject a netlist with an unreset control output
+xcheck-selftest:
+	! scripts/reset_xcheck.sh tests/cases/xcheck_unreset.v build/xcheck-selftest
+
+# continuous integration: sign-off on the sources, and the flow through global placement
+ci-signoff:
+	signoff run signoff/pimc.toml --only lock,design,bench,mutants --out build/signoff-ci
+
+ci-flow: $(RESULTS)/3_1_global.odb
+	CHECK_PLACE_DB=$(RESULTS)/3_1_global.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan_global.txt; test $${PIPESTATUS[0]} -eq 0
+	signoff run signoff/pimc.toml --early $(RESULTS)/3_1_global.odb
+	$(MAKE) xcheck xcheck-selftest
+
+ci:
+	mkdir -p build
+	$(MAKE) ci-signoff > build/ci-signoff.log 2>&1 & signoff_job=$$!; \
+	$(MAKE) ci-flow; flow_status=$$?; \
+	wait $$signoff_job; signoff_status=$$?; \
+	cat build/ci-signoff.log; \
+	echo "ci: flow exit $$flow_status, sign-off exit $$signoff_status"; \
+	test $$flow_status -eq 0 -a $$signoff_status -eq 0

@@ -276,7 +276,9 @@ window. In step ``s``, lane
 ``2*(g mod 2)`` and ``2*(g mod 2) + 1``, and all eight kernels. Two lanes cover
 one lag of every kernel and branch per window, so a full rescan of the 2,048
 candidates takes 64 windows, about 1.07 ms at 1,024 samples. The time scales
-inversely with ``L``.
+inversely with ``L``. The design is built with ``SCAN_LANES = 1``, the value
+nearest the planned size at the first synthesis (run records r01 and r02), so
+a full rescan takes 128 windows, about 2.1 ms at 1,024 samples.
 
 Lane ``j`` reads history SRAM ``j`` at ``(m - lag) mod 64`` in slot ``m``,
 rounds all eight kernels to 8 bits, and keeps them for slot ``m + 3``, when it
@@ -513,3 +515,51 @@ Each SRAM's read data is registered before any other logic.
 
 Both macros have typical-only timing views, so every timing figure that
 involves an SRAM is an estimate, and sign-off applies a 10% derate to them.
+
+Floorplan
+---------
+
+The core is a 3:2 rectangle sized so that the standard cells, with scan flops
+counted, and the nine SRAMs fill 52% of it at the first floorplan. The flow
+derives it from the synthesized area (``flow/floorplan.tcl``), so the outline
+follows the netlist until RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - place
+     - orientation
+   * - history SRAMs H0, H1
+     - west column at 23% of the core width, flush with the south and north
+       core edges
+     - R180 and MY, pins toward the centre channel, read data toward the
+       middle gap
+   * - history SRAMs H2, H3
+     - east column at 61% of the core width, flush with the south and north
+       edges
+     - MX and R0
+   * - park SRAMs P0, P1
+     - west core edge, south and north corners
+     - MY, pins facing east
+   * - park SRAMs P2, P3
+     - east core edge, south and north corners
+     - R0, pins facing west
+   * - score SRAM S
+     - east band, middle
+     - R0
+
+History SRAM ``b`` and park SRAM ``b`` serve branch ``b``. Every SRAM has a
+2 um halo. Transmit pins are on the west edge between P0 and P1, receive pins
+and ``clk``, ``rst_n`` on the south edge, corrected-output pins on the north
+edge, and the AHB-Lite pins, ``hclk``, ``hresetn`` and the scan pins (below the
+AHB pins) on the east edge. Signals use M2 to M7, pins M4 and M5.
+
+Power grid
+----------
+
+M1 and M2 rails at the row pitch, M5 and M6 straps at 5.4 um, M7 straps at
+21.6 um, and M8 and M9 straps at 21.6 um whose pins take the chip's straps. The
+SRAMs get a grid from their M4 pins to M5 and M6. Static drop must stay within
+3% on each rail at the sustained workload, with 2.5 mW for each history SRAM
+and 1.5 mW for each other SRAM. No drop analysis has been run yet.

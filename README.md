@@ -1,0 +1,75 @@
+# Kamet-PIMC
+
+Kamet-PIMC cancels the passive intermodulation that the four transmit branches
+of a 4T4R FDD radio unit leak into its four receive branches. It forms eight
+third-order cross-antenna kernels `x_a * x_b * conj(x_c)` from the transmit
+samples, keeps 64 lags of them in four replicated history SRAMs, and subtracts
+from every received sample an adaptive filter (proportionate NLMS) over the
+two kernel blocks per branch that a background scanner finds strongest. It is
+one flat ASAP7 hard macro clocked at 1.0 GHz, with nine SRAMs.
+
+**Status: not signed off.** The RTL passes every testbench run bit-exactly
+against the reference model. The design is placed on the planned floorplan,
+but it is about twice the planned size and misses 1.0 GHz at the slow corner;
+no clock tree, routing or GDS exists yet. The figures below come from commit
+`79c3170` and the runs named in the table.
+
+![Placed design, run r01](doc/img/placed.png)
+
+*Placed design of run r01: history SRAMs H0 to H3 in two columns around the
+centre channel, park SRAMs P0 to P3 in the corners, the score SRAM on the east
+band.*
+
+## Targets and results
+
+| target | specification | result | source |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | WNS -486.5 ps after placement, ideal clocks | run r01 |
+| fabric clock | 250 MHz | WNS +1030 ps after placement | run r01 |
+| sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | `signoff --only bench`, run test=workload |
+| receive-to-corrected latency | at most 6 cycles | 2 | same |
+| bit-exact output | every corrected sample equals the model | 12 of 12 runs pass | `signoff --only lock,design,bench` |
+| size | about 50,000 placed cells | 111,119 cells after synthesis, one scanner lane | run r02 |
+| outline | 3:2 at 52% starting utilization | 52.00% in a 301.0 x 199.8 um core | run r01 |
+| pin edges, SRAM placement, halos, chains | as planned | all pass | floorplan check, run r01 |
+| mutants caught | 85% of 30, 70% of 20 in control | 80% and 65% | `signoff --only mutants` at `79c3170` |
+| setup and hold at SS and FF, skew, IR drop, SLVT share, idle power | see the specification | not measured yet | |
+
+## Using the repository
+
+You need the machine's tools on the path: `signoff` (the project's sign-off
+command), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
+OpenROAD, Verilator, Icarus Verilog and Python 3.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sign-off on the sources (lock, design, bench, mutants) beside the flow through global placement, the floorplan check, `signoff run --early` and the four-state reset simulation |
+| `make bench` | `signoff run signoff/pimc.toml --only lock,design,bench` |
+| `make place` | synthesis, floorplan, scan flops, power grid, global placement with stitching, detailed placement |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make xcheck` | four-state reset simulation of the synthesized netlist (Icarus) |
+
+Results go to `build/`, which you can make a link to a cache folder. Every
+stage restarts when the content of its inputs changes.
+
+## Documents
+
+- `doc/specification.rst`: the function, bit for bit, the slot schedule,
+  clocks, resets, memories and regions.
+- `doc/interface.rst`: ports, registers and the outcome where requests meet.
+- `doc/design_review.rst`: the review of the plan and the case that covers each
+  finding.
+- `runs/`: the table of runs and a record of each run that decided something.
+- `signoff/pending`: what the sign-off command still fails, with figures.
+
+## Open items
+
+- Timing: placed WNS of -486.5 ps on `clk` in run r01; the kernel generator's
+  and MAC lanes' multipliers and the update lane need more pipelining or a
+  faster adder mapping.
+- Size: 111,119 synthesized cells against about 50,000 planned. The plan's
+  estimate of 6,900 um2 of cells was low for the storage that the
+  specification fixes (22,000 flops at r01).
+- Mutants: 80% and 65% caught; survivors are listed in run record r02.
+- Clock tree, routing, GDS, the full sign-off run, coverage, the scan shift
+  simulation, skew, SLVT share and idle power are not done yet.
