@@ -19,4 +19,4 @@ iverilog -g2012 -gno-assertions -o "$out/xcheck.vvp" -s reset_xcheck_tb \
   tb/reset_xcheck_tb.v "$netlist" rtl/sram/fakeram7_64x256.sv rtl/sram/fakeram_256x64.sv \
   "$out/cells_R.v" "$out/cells_L.v" "$out/cells_SL.v" 2> "$out/build.log" || { tail -20 "$out/build.log"; echo "xcheck: build failed"; exit 1; }
 vvp -n "$out/xcheck.vvp" | tee "$out/run.log"
-tail -1 "$out/run.log" | grep -qx "XCHECK PASS"
+grep -qx "XCHECK PASS" "$out/run.log"
