@@ -7,6 +7,11 @@ module pimc_tb;
   // slots by which a scan of the restricted blocks is complete
   localparam int SWAP_SETTLED = SCAN_LANES == 1 ? 4200 : 3000;
 
+  // slots at which branches 2 and 3 swap in a block j = 0 and a block j = 2, with one scanner
+  // lane and 128-sample windows from the start (the decisions end windows 7 and 23)
+  localparam int SWAP_FIRST = 8 * 128 - 1 + 128 + 4;
+  localparam int SWAP_LAST = 24 * 128 - 1 + 128 + 4;
+
 
   import pimc_pkg::*;
   import pimc_model_pkg::*;
@@ -169,6 +174,9 @@ module pimc_tb;
   int tx_rise_percent = 30;
   int rx_rise_percent = 50;
   int cor_ready_percent = 100;
+  bit cor_bursts = 1'b0;
+  int burst_left [4] = '{0, 0, 0, 0};
+  bit burst_ready [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
   logic [3:0] rx_stopped = '0;
   bit sources_held = 1'b1;
   int sample_limit = 32'h7FFF_FFFF;
@@ -181,6 +189,9 @@ module pimc_tb;
   longint reset_fall = 0;
   longint reset_rise = -1000;
   bit started = 1'b0;
+  bit pulse_armed = 1'b0;
+  int pulse_branch = 0;
+  bit ports_closed = 1'b0;
 
   // epoch records
   logic [47:0] tx_data_i[$];
@@ -523,6 +534,7 @@ module pimc_tb;
       reset_request = 0;
       reset_fall = cycle;
       sources_held = 1'b1;
+      ports_closed = 1'b0;
     end else if (!rst_n) begin
       reset_left--;
       if (reset_left <= 0) begin
@@ -600,14 +612,26 @@ module pimc_tb;
       rx_valid[b] = offer;
     end
 
-    // corrected-output sink
+    // corrected-output sink, either random per cycle or stopped for stretches longer than a slot
     for (int b = 0; b < 4; b++) begin
-      cor_ready[b] = chance(FLOW, cor_ready_percent);
+      if (cor_bursts) begin
+        if (burst_left[b] <= 0) begin
+          burst_ready[b] = !burst_ready[b];
+          burst_left[b] = burst_ready[b] ? random_range(FLOW, 1, 24) : random_range(FLOW, 16, 72);
+        end
+        burst_left[b]--;
+        cor_ready[b] = burst_ready[b];
+      end else begin
+        cor_ready[b] = chance(FLOW, cor_ready_percent);
+      end
     end
 
-    // ports stay closed from a few cycles into a core reset until the clear has ended
-    if ((!rst_n && cycle >= reset_fall + RESET_SETTLE) || (rst_n && cycle < reset_rise + CLEAR_CYCLES)) begin
-      if (tx_ready !== 4'h0 || rx_ready !== 4'h0 || cor_valid !== 4'h0) begin
+    // ports stay closed from a few cycles into a core reset until the clear has ended, and once
+    // closed they do not open again before that, however short the reset
+    if (cycle > reset_fall && (!rst_n || cycle < reset_rise + CLEAR_CYCLES)) begin
+      if (tx_ready === 4'h0 && rx_ready === 4'h0 && cor_valid === 4'h0) begin
+        ports_closed = 1'b1;
+      end else if (ports_closed || cycle >= reset_fall + RESET_SETTLE) begin
         fail($sformatf("ports open during reset or clear: tx_ready %b rx_ready %b cor_valid %b",
                        tx_ready, rx_ready, cor_valid));
       end
@@ -649,6 +673,9 @@ module pimc_tb;
     // receive transfers at the next edge
     for (int b = 0; b < 4; b++) begin
       if (rx_valid[b] && rx_ready[b] === 1'b1) begin
+        if (pulse_armed && b == pulse_branch && rst_n) begin
+          pulse_reset_now();
+        end
         value.i = rx_i[16 * b +: 16];
         value.q = rx_q[16 * b +: 16];
         rx_record[b].push_back(value);
@@ -697,6 +724,16 @@ module pimc_tb;
         fail($sformatf("transmit taken %0d samples ahead of receive", lead));
       end
     end
+  endfunction
+
+  // one-cycle rst_n at the edge of a receive transfer; the sources stop from the next cycle
+  function automatic void pulse_reset_now();
+    pulse_armed = 1'b0;
+    rst_n = 1'b0;
+    reset_left = 1;
+    reset_fall = cycle;
+    sources_held = 1'b1;
+    ports_closed = 1'b0;
   endfunction
 
   // ------------------------------------------------------------------
@@ -1086,6 +1123,22 @@ module pimc_tb;
       sram_reads.push_back('{number: sram_reads.size(), data: {high, low}, what: what});
     endtask
 
+    // a COMMIT makes no SRAM access, so the read data of the last read stays
+    task automatic check_rdata_kept();
+      int unsigned index;
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [63:0] last;
+      last = sram_reads[sram_reads.size() - 1].data;
+      reg_write(ADDR_SRAM_ADDR, 32'(SCORE_MACRO * 256 + LIST_WORD + random_range(CONTROL, 0, 7)));
+      commit("", index);
+      reg_read(ADDR_SRAM_RDATA0, low);
+      reg_read(ADDR_SRAM_RDATA1, high);
+      if ({high, low} !== last) begin
+        fail($sformatf("SRAM_RDATA reads %h after a COMMIT, the last read gave %h", {high, low}, last));
+      end
+    endtask
+
     // eligibility bit of block (b, k, j)
     function automatic int score_number(int b, int k, int j);
       return (4 * j + b) * 8 + k;
@@ -1293,6 +1346,44 @@ module pimc_tb;
       end
     endtask
 
+    // a one-cycle rst_n lands before the register file has seen the core go away, so wait for
+    // READY to fall before polling for the resent image
+    task automatic wait_unavailable();
+      logic [31:0] status;
+      int guard;
+      guard = 0;
+      read_status(status);
+      while (status[STATUS_READY] !== 1'b0) begin
+        read_status(status);
+        guard++;
+        if (guard > 200) begin
+          keep_going = 1'b0;
+          fail("STATUS.READY never fell after a one-cycle rst_n");
+        end
+      end
+    endtask
+
+    // rst_n low for a single cycle, at the edge of a receive transfer of one branch
+    task automatic pulse_reset(input int branch);
+      note($sformatf("rst_n low for one cycle with a receive transfer of branch %0d, from slot %0d", branch,
+                     slots_now()));
+      pulse_branch = branch;
+      pulse_armed = 1'b1;
+      wait (rst_n == 1'b0);
+      wait (cycle >= reset_fall + RESET_SETTLE);
+      finalize_epoch(1'b0);
+      start_epoch();
+      sources_held = 1'b0;
+      wait_unavailable();
+      wait_ready();
+      await_resend(shadow_image(1'b0, 1'b0), "after a one-cycle rst_n");
+      clear_lists_lost();
+      if (lists != '0) begin
+        load_lists(lists);
+        note("eligibility lists loaded again");
+      end
+    endtask
+
     // hresetn alone in mid-traffic; first_access 0 reads STATUS, 1 writes SRAM_WDATA0 in the first hclk cycle after it
     task automatic fabric_reset(input int length, input int first_access);
       int first;
@@ -1463,6 +1554,15 @@ module pimc_tb;
       random_delay(0, 40);
       fabric_reset(random_range(CONTROL, 1, 8), 0);
       run_until(1500);
+
+      // one-cycle rst_n while the root gates are stopped by a mute, with MUTE already cleared
+      // in the register file so that the resent image unmutes
+      reg_write(ADDR_CTRL, shadow_ctrl | 32'h10);
+      commit("mute", index);
+      run_slots(random_range(CONTROL, 12, 40));
+      reg_write(ADDR_CTRL, shadow_ctrl & ~32'h10);
+      pulse_reset(1);
+      run_until(400);
       drain_and_check();
     endtask
 
@@ -1631,6 +1731,7 @@ module pimc_tb;
             sram_read(SCORE_MACRO, random_range(CONTROL, 0, 127), "score word");
             sram_read(random_range(CONTROL, 0, 3), random_range(CONTROL, 0, 255), "park word");
             note("score and park words read");
+            check_rdata_kept();
           end
         endcase
         run_slots(random_range(CONTROL, 20, 150));
@@ -1645,21 +1746,38 @@ module pimc_tb;
       int unsigned index;
       logic [511:0] eligible;
       int found;
+      int own;
+      int unsigned scan_off;
+      int unsigned scan_on;
+      int parked [5] = '{16 * 0 + 0, 16 * 1 + 0, 16 * 2 + 0, 16 * 5 + 0, 16 * 3 + 1};
       paths.delete();
 
-      // paths in blocks (2,0), (3,1) and, strongest, (6,2) of every branch
+      // paths in blocks (3,1) and, strongest, (6,2) of every branch; block (2,0) has a path in
+      // branches 0 and 2 only and block (5,0) in branches 1 and 3 only, so that the two
+      // branches of a scanner pair score differently
       paths.push_back(make_path(2, 3, 0, 1, 0.3));
+      paths.push_back(make_path(1, 1, 2, 2, 0.3));
       paths.push_back(make_path(3, 0, 1, 6, 0.4));
       paths.push_back(make_path(2, 2, 3, 9, 0.6));
+      for (int b = 0; b < 4; b++) begin
+        paths[1 - b % 2].gain_i[b] = 0.0;
+        paths[1 - b % 2].gain_q[b] = 0.0;
+      end
       bring_up();
       eligible = '0;
       for (int b = 0; b < 4; b++) begin
         eligible[score_number(b, 2, 0)] = 1'b1;
+        eligible[score_number(b, 5, 0)] = 1'b1;
         eligible[score_number(b, 3, 1)] = 1'b1;
         eligible[score_number(b, 6, 2)] = 1'b1;
         eligible[score_number(b, 7, 5)] = 1'b1;
       end
       load_lists(eligible);
+
+      // transmit at line rate, so that the sequencer stalls between slots with taps beyond lag 3
+      tx_mode = TX_LINE;
+      line_start = real'(cycle) - real'(tx_taken[0]) * LINE_PERIOD;
+      note("transmit at 61.44 Msps");
 
       // a warm start for block (6,2) of branch 0 through its park words
       sram_write(0, 2 * (16 * 6 + 2), 64'h0040_0100_FF80_0200);
@@ -1667,16 +1785,61 @@ module pimc_tb;
       reg_write(ADDR_STEP, 32'h0000_0204);
       commit("128-sample windows", index);
       note("restricted eligibility, swaps expected from window 3");
+
+      // Stop the scanner for a few slots inside window 12, which scans lag 6 for branches 0 and 1.
+      // The window is discarded although its last residual is scanned, so blocks j = 1 of those
+      // branches are not decided in this scan.
+      run_until(12 * 128 + 24);
+      reg_write(ADDR_CTRL, CTRL_RESET & ~32'h40);
+      commit("scanner stopped", scan_off);
+      run_slots(16);
+      reg_write(ADDR_CTRL, CTRL_RESET);
+      commit("scanner running", scan_on);
+      if (scan_off < 12 * 128 + 4 || scan_on > 13 * 128 - 16) begin
+        fail("the scanner was not stopped inside window 12");
+      end
       run_until(1800);
       for (int b = 0; b < 4; b++) begin
         sram_read(b, 2 * (16 * 2 + 0), "park word of block (2,0)");
         sram_read(b, 2 * (16 * 2 + 0) + 1, "park word of block (2,0)");
       end
       sram_read(SCORE_MACRO, 3, "score word");
+
+      // every outgoing block has been parked by now, with the update that was in flight for it
+      run_until(SWAP_LAST + 16);
+      for (int b = 0; b < 4; b++) begin
+        foreach (parked[p]) begin
+          for (int h = 0; h < 2; h++) begin
+            sram_read(b, 2 * parked[p] + h, $sformatf("park word of block (%0d,%0d)", parked[p] / 16, parked[p] % 16));
+          end
+        end
+      end
+      note("park words of the blocks that may have left read");
       run_until(SWAP_SETTLED + 200);
       drain_and_check();
-      if (model.swaps() < 4) begin
-        fail($sformatf("only %0d swaps, at least one a branch expected", model.swaps()));
+      if (model.swaps() < 6) begin
+        fail($sformatf("only %0d swaps, at least six expected", model.swaps()));
+      end
+
+      // branches 2 and 3 took the j = 0 block of their own path first; the first window after the
+      // reset runs under the reset value of WIN, so branches 0 and 1 decide no j = 0 block in this run
+      for (int b = 2; b < 4; b++) begin
+        own = 0;
+        for (int s = 0; s < 2; s++) begin
+          if (model.active_k_at(SWAP_FIRST, b, s) == (b % 2 == 0 ? 2 : 5) && model.active_j_at(SWAP_FIRST, b, s) == 0) begin
+            own++;
+          end
+        end
+        if (own != 1) begin
+          fail($sformatf("branch %0d did not take block (%0d,0) first", b, b % 2 == 0 ? 2 : 5));
+        end
+      end
+      for (int b = 0; b < 2; b++) begin
+        for (int s = 0; s < 2; s++) begin
+          if (model.active_k_at(SWAP_SETTLED, b, s) == 3 && model.active_j_at(SWAP_SETTLED, b, s) == 1) begin
+            fail($sformatf("branch %0d took block (3,1) although a window of it was discarded", b));
+          end
+        end
       end
       found = 0;
       for (int b = 0; b < 4; b++) begin
@@ -1759,6 +1922,12 @@ module pimc_tb;
       cor_ready_percent = 60;
       note("random cor_ready");
       run_slots(800);
+
+      // stops longer than a slot make the residual buffer hold several samples
+      cor_bursts = 1'b1;
+      note("cor_ready low for stretches of 16 to 72 cycles");
+      run_slots(300);
+      cor_bursts = 1'b0;
       cor_ready_percent = 100;
       run_slots(20);
 
@@ -1883,9 +2052,38 @@ module pimc_tb;
       longint span;
       int stalls;
       int first;
+      int unsigned index;
+      logic [511:0] eligible;
+      int kept;
       scene_two_paths(0.5, 0.25);
+
+      // branch 3 has no path in its initial blocks, weak ones in blocks (4,0) and (4,1) and a
+      // strong one in block (6,2), the only blocks that it may take
+      paths[0].gain_i[3] = 0.0;
+      paths[0].gain_q[3] = 0.0;
+      paths.push_back(make_path(0, 0, 1, 1, 0.1));
+      paths.push_back(make_path(0, 0, 1, 5, 0.1));
+      paths.push_back(make_path(2, 2, 3, 9, 0.4));
+      for (int p = 2; p < 5; p++) begin
+        for (int b = 0; b < 3; b++) begin
+          paths[p].gain_i[b] = 0.0;
+          paths[p].gain_q[b] = 0.0;
+        end
+      end
       bring_up();
-      load_lists(all_eligible());
+
+      // Warm starts: block (4,0) with tap 0 at -4200 (q = 135), block (4,1) at 3000 (q = 69).
+      // Adaptation stops before the first of them is restored, so the q of each comes from its
+      // restore, and block (6,2) must then replace block (4,1), the one with the lower E.
+      sram_write(3, 2 * (16 * 4 + 0), 64'h0000_0000_0000_EF98);
+      sram_write(3, 2 * (16 * 4 + 1), 64'h0000_0000_0000_0BB8);
+      reg_write(ADDR_STEP, 32'h0000_0204);
+      commit("128-sample windows", index);
+      eligible = '0;
+      eligible[score_number(3, 4, 0)] = 1'b1;
+      eligible[score_number(3, 4, 1)] = 1'b1;
+      eligible[score_number(3, 6, 2)] = 1'b1;
+      load_lists(eligible);
       tx_mode = TX_LINE;
       rx_mode = RX_LINE;
       rx_lead = 3;
@@ -1894,6 +2092,12 @@ module pimc_tb;
       run_until(300);
       reset_statistics();
       first = tx_time.size();
+      run_until(SWAP_FIRST - 60);
+      reg_write(ADDR_CTRL, CTRL_RESET & ~32'h20);
+      commit("adaptation off", index);
+      if (index >= SWAP_FIRST) begin
+        fail("adaptation still on at the first restore");
+      end
       run_until(2300);
       span = tx_time[first + 1000] - tx_time[first];
       stalls = 0;
@@ -1913,7 +2117,28 @@ module pimc_tb;
       if (max_tx_wait > SLOT_CYCLES || max_rx_wait > 3) begin
         fail("samples waited at line rate");
       end
+      run_until(SWAP_LAST + 100);
       drain_and_check();
+
+      // the scene did what it was built for: (4,0) and (4,1) restored, then (6,2) in place of (4,1)
+      note($sformatf("branch 3 active at %0d: (%0d,%0d) (%0d,%0d)", SWAP_FIRST, model.active_k_at(SWAP_FIRST, 3, 0),
+                     model.active_j_at(SWAP_FIRST, 3, 0), model.active_k_at(SWAP_FIRST, 3, 1),
+                     model.active_j_at(SWAP_FIRST, 3, 1)));
+      note($sformatf("branch 3 active at %0d: (%0d,%0d) (%0d,%0d)", SWAP_LAST, model.active_k_at(SWAP_LAST, 3, 0),
+                     model.active_j_at(SWAP_LAST, 3, 0), model.active_k_at(SWAP_LAST, 3, 1),
+                     model.active_j_at(SWAP_LAST, 3, 1)));
+      kept = 0;
+      for (int s = 0; s < 2; s++) begin
+        if (model.active_k_at(SWAP_LAST, 3, s) == 4 && model.active_j_at(SWAP_LAST, 3, s) == 0) begin
+          kept++;
+        end
+        if (model.active_k_at(SWAP_LAST, 3, s) == 6 && model.active_j_at(SWAP_LAST, 3, s) == 2) begin
+          kept++;
+        end
+      end
+      if (kept != 2 || model.swaps() != 3) begin
+        fail($sformatf("branch 3 does not hold blocks (4,0) and (6,2) after three swaps (model made %0d)", model.swaps()));
+      end
     endtask
 
     task automatic run_test();
