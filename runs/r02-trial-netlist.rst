@@ -20,46 +20,50 @@ Sign-off on the sources
    fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 2 set aside)
    fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
 
-Survivors, each with the test that should catch it:
+The bench then gained cases for the survivors (commit ``882bd77``): held-off
+corrected outputs, a one-cycle core reset on a receive transfer, a COMMIT after
+an SRAM read, a scanner stop inside a window, branch-specific paths, and
+warm-started blocks with adaptation off at line rate. The same check then gave
+(428 seconds)::
+
+   all: 90 % (at least 85), 27 of 30 caught
+   control: 85 % (at least 70), 17 of 20 caught
+
+Six mutants still survive. Each was tried and is listed with the reason it
+is not caught:
 
 .. list-table::
    :header-rows: 1
 
    * - place
      - mutant
-     - missing test
-   * - receive path, branch 1
-     - reset of a path valid lost
-     - core reset with a sample inside the receive path
+     - what was tried, and why it survives
    * - clock root
      - scanner and update clock not forced on in reset
-     - core reset while muted
-   * - selector, restore
-     - bit of a negated magnitude stuck, restore never issued
-     - restore of non-zero parked coefficients whose energy decides later
-   * - receive path, branch 3
-     - output slot selection stuck
-     - backpressure patterns on branch 3
+     - one-cycle and long core resets while muted, with six swaps after; the
+       registers behind that gate hold only finished work when it closes, so
+       no test shows it
    * - update lane squarer
-     - carry stuck
-     - coefficients near full scale
+     - a carry stuck
+     - not caught; it needs a decision that depends on the energy of a block
+       near full scale, which no stimulus here sets up, so it stays open
    * - selector, park write-back
-     - write-back count bit inverted, park gate phase stuck
-     - park words of the outgoing block read after a swap
+     - write-back count bit inverted (branch 0 only)
+     - 40 park-word reads after swaps match; a swap takes effect at an index
+       of 3 modulo 4, so branch 0's only pending update lands before either
+       write-back
    * - update divider
      - done stuck after load
-     - to be analysed
-   * - history SRAM 3
-     - no clear and no repeat in a stall
-     - large step size right after a core reset, and line-rate stalls with
-       an active block at ``j >= 1``
+     - the early done lasts one cycle inside a slot and is sampled only at the
+       slot start
    * - scanner lane
-     - branch pair inverted, discarded window counted
-     - different paths per branch pair, and a window discarded by
-       ``CTRL.SCAN``
-   * - AHB register file
-     - ``sram_go`` stuck at 1
-     - a COMMIT after an SRAM write with changed write data
+     - branch pair select inverted
+     - it only changes when kernel powers are summed, which repeats every 8
+       cycles, so the sum is the same
+   * - selector, park gate of branch 2
+     - phase term stuck
+     - the register loads the same stable value earlier; swaps of one branch
+       are at least 128 slots apart
 
 Synthesis and placement
 -----------------------

@@ -32,7 +32,7 @@ band.*
 | size | about 50,000 placed cells | 111,119 cells after synthesis, one scanner lane | run r02 |
 | outline | 3:2 at 52% starting utilization | 52.00% in a 301.0 x 199.8 um core | run r01 |
 | pin edges, SRAM placement, halos, chains | as planned | all pass | floorplan check, run r01 |
-| mutants caught | 85% of 30, 70% of 20 in control | 80% and 65% | `signoff --only mutants` at `79c3170` |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% and 85% | `signoff --only mutants` at `882bd77` |
 | setup and hold at SS and FF, skew, IR drop, SLVT share, idle power | see the specification | not measured yet | |
 
 ## Using the repository
@@ -70,6 +70,6 @@ stage restarts when the content of its inputs changes.
 - Size: 111,119 synthesized cells against about 50,000 planned. The plan's
   estimate of 6,900 um2 of cells was low for the storage that the
   specification fixes (22,000 flops at r01).
-- Mutants: 80% and 65% caught; survivors are listed in run record r02.
+- Six surviving mutants, listed with their analysis in run record r02; one (a carry in the update lane's squarer) still needs a test.
 - Clock tree, routing, GDS, the full sign-off run, coverage, the scan shift
   simulation, skew, SLVT share and idle power are not done yet.
