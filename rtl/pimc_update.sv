@@ -50,6 +50,7 @@ module pimc_update
   logic        gen_clk;
   logic        line_clk;
   logic        floor_clk;
+  logic        set_g0_clk;
   logic        work_clk;
   logic        norm_clk;
   logic        bank_clk;
@@ -70,7 +71,7 @@ module pimc_update
   logic        line_ok [2];
   logic [1:0]  line_gen [2];
   logic [11:0] line_g0 [2];
-  logic [11:0] last_g0;
+  logic [11:0] set_g0;
   logic [16:0] last_floor;
   logic        last_zero;
 
@@ -164,7 +165,8 @@ module pimc_update
   always_ff @(posedge ok_clk) begin
     if (!rst_n | unmute_clear) begin
       set_ok <= 1'b0;
-      line_ok <= '{default: 1'b0};
+      line_ok[0] <= 1'b0;
+      line_ok[1] <= 1'b0;
     end else if (phase == LINE_PHASE) begin
       set_ok <= 1'b1;
       line_ok[0] <= set_ok_next;
@@ -195,11 +197,23 @@ module pimc_update
   always_ff @(posedge line_clk) begin
     line_gen[0] <= set_gen_next;
     line_gen[1] <= line_gen[0];
-    line_g0[0] <= last_g0;
+    line_g0[0] <= set_g0;
     line_g0[1] <= line_g0[0];
   end
 
-  // G0 and DELTA + 256 of the slot before
+  // G0 of the set being captured, from phase 5 of its slot to phase 4 of the next
+  pimc_icg u_set_g0_gate (
+    .clk     (clk),
+    .en      (!stall & (phase == TAP_PHASE)),
+    .test_en (test_en),
+    .gclk    (set_g0_clk)
+  );
+
+  always_ff @(posedge set_g0_clk) begin
+    set_g0 <= g0;
+  end
+
+  // DELTA + 256 of the slot before
   pimc_icg u_floor_gate (
     .clk     (clk),
     .en      (!stall & (phase == 4'd15)),
@@ -208,7 +222,6 @@ module pimc_update
   );
 
   always_ff @(posedge floor_clk) begin
-    last_g0 <= g0;
     last_floor <= 17'(delta) + 17'd256;
     last_zero <= delta == 16'd0;
   end
@@ -269,9 +282,8 @@ module pimc_update
     .carry (power_carry)
   );
 
-  // A tap formed at phase 4 or earlier belongs to the set of the slot before.
   always_ff @(posedge pipe_clk) begin
-    gain_g <= capture_gain(chain_c[0], (phase <= TAP_PHASE) ? last_g0 : g0);
+    gain_g <= capture_gain(chain_c[0], set_g0);
     gain_power <= power_sum + power_carry;
   end
 
@@ -279,7 +291,9 @@ module pimc_update
   // low bit of the next row, the last one a free bit of the offset row. N starts from 2**11 so that
   // rne(N, 12) needs no add.
   always_comb begin
-    norm_rows = '{default: '0};
+    for (int r = 0; r < 9; r++) begin
+      norm_rows[r] = '0;
+    end
     for (int j = 0; j < 7; j++) begin
       logic [2:0] digit;
       digit = booth14({1'b0, gain_g}, j);
@@ -452,23 +466,18 @@ module pimc_update
     logic [11:0] folded_q;
     logic        one_i;
     logic        one_q;
-    logic [11:0] folded;
-    logic        one;
+    logic [12:0] gain_i;
+    logic [12:0] gain_q;
     folded_i = value.i[14:3] ^ {12{value.i[15]}};
     folded_q = value.q[14:3] ^ {12{value.q[15]}};
-    one_i = value.i[15] & (value.i[2:0] == 3'd0);
-    one_q = value.q[15] & (value.q[2:0] == 3'd0);
-    if (folded_i > folded_q) begin
-      folded = folded_i;
-      one = one_i;
-    end else if (folded_i < folded_q) begin
-      folded = folded_q;
-      one = one_q;
-    end else begin
-      folded = folded_i;
-      one = one_i | one_q;
+    one_i = value.i[15] & (value.i[2:0] == 3'd0) & (folded_i != 12'hfff);
+    one_q = value.q[15] & (value.q[2:0] == 3'd0) & (folded_q != 12'hfff);
+    gain_i = {1'b0, folded_i} + {1'b0, floor_value} + 13'(one_i);
+    gain_q = {1'b0, folded_q} + {1'b0, floor_value} + 13'(one_q);
+    if (folded_i > folded_q || (folded_i == folded_q && one_i)) begin
+      return gain_i;
     end
-    return {1'b0, folded} + {1'b0, floor_value} + 13'(one & (folded != 12'hfff));
+    return gain_q;
   endfunction
 
   function automatic logic [11*16-1:0] power_mask();

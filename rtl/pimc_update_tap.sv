@@ -30,29 +30,28 @@ module pimc_update_tap
   localparam logic [W-1:0] OFFSET = offset();
   localparam int GAIN_WIDTH = 21;
   localparam logic [GAIN_WIDTH-1:0] GAIN_OFFSET = gain_offset();
-  localparam logic [7*GAIN_WIDTH-1:0] GAIN_MASK = gain_mask();
+  localparam logic [6*GAIN_WIDTH-1:0] GAIN_MASK = gain_mask();
 
   logic               pipe_clk;
   logic               step_clk;
   logic               coef_clk;
   logic               sum_clk [2];
 
-  // flags of the next phase
+  // phase flags, set a cycle ahead
   logic               error_digits;
   logic               value_tree;
   logic [3:0]         error_pick;
   logic [3:0]         high_pick;
   logic               error_round;
-  logic [3:0]         shift [2];
+  logic [3:0]         shift;
   logic [14:0]        keep;
   logic [15:0]        half;
   logic               sum_first;
   logic               sum_block;
 
-  // gain and operand
+  // gain, and the radix-4 digits of x.i and -x.q
   logic [12:0]        gain;
-  logic signed [7:0]  gain_x;
-  logic signed [8:0]  gain_y;
+  logic [2:0]         gain_digit [2][4];
   cplx16_t            gain_c;
 
   // radix-4 digits of v = rne(g * conj(x), 5), or of R
@@ -102,8 +101,7 @@ module pimc_update_tap
       error_pick <= '0;
       high_pick <= '0;
       error_round <= 1'b0;
-      shift[0] <= '0;
-      shift[1] <= '1;
+      shift <= '0;
       keep <= '0;
       half <= '0;
       sum_first <= 1'b0;
@@ -116,8 +114,7 @@ module pimc_update_tap
         high_pick[b] <= slot_branch == 2'(b);
       end
       error_round <= phase == 4'd1;
-      shift[0] <= (phase == 4'd1) ? 4'd6 : mu;
-      shift[1] <= ~((phase == 4'd1) ? 4'd6 : mu);
+      shift <= (phase == 4'd1) ? 4'd6 : mu;
       keep <= ~(15'h7fff << ((phase == 4'd1) ? 4'd6 : mu));
       half <= 16'd1 << ((phase == 4'd0) ? 4'd6 : mu);
       sum_first <= (phase == 4'd4) | (phase == 4'd5);
@@ -125,11 +122,14 @@ module pimc_update_tap
     end
   end
 
-  // form the gain of the tap read this cycle
+  // Form the gain of the tap read this cycle. The digits of -x.q are those of x.q negated, and four digits
+  // cover both, -(-128) included.
   always_ff @(posedge pipe_clk) begin
     gain <= tap_gain(coef, floor_gain);
-    gain_x <= x.i;
-    gain_y <= -9'(x.q);
+    for (int j = 0; j < 4; j++) begin
+      gain_digit[0][j] <= booth(16'(x.i), j);
+      gain_digit[1][j] <= booth(16'(x.q), j) ^ 3'b100;
+    end
     gain_c <= coef;
   end
 
@@ -137,29 +137,26 @@ module pimc_update_tap
   // inverted for one stage, which saves the inverters that plain copies need next to the kit's
   // inverting flops, and at phase 0 it is set so that c is zero for u.
   for (genvar part = 0; part < 2; part++) begin : g_operand
-    logic signed [8:0]       y;
-    logic [GAIN_WIDTH-1:0]   rows [7];
+    logic [GAIN_WIDTH-1:0]   rows [6];
     logic [GAIN_WIDTH-1:0]   tree_sum;
     logic [GAIN_WIDTH-1:0]   tree_carry;
     logic [GAIN_WIDTH-1:0]   product;
     logic [15:0]             value;
 
-    assign y = (part == 0) ? 9'(gain_x) : gain_y;
-
-    // g * y + 16 from the radix-4 digits of y
+    // g * y + 16, y being x.i or -x.q
     always_comb begin
-      rows = '{default: '0};
-      for (int j = 0; j < 5; j++) begin
-        logic [2:0] digit;
-        digit = booth9(y, j);
-        rows[j] = GAIN_WIDTH'(gain_row(gain, digit)) << (2*j);
-        rows[5][2*j] = digit[2];
+      for (int r = 0; r < 6; r++) begin
+        rows[r] = '0;
       end
-      rows[6] = GAIN_OFFSET;
+      for (int j = 0; j < 4; j++) begin
+        rows[j] = GAIN_WIDTH'(gain_row(gain, gain_digit[part][j])) << (2*j);
+        rows[4][2*j] = gain_digit[part][j][2];
+      end
+      rows[5] = GAIN_OFFSET;
     end
 
     pimc_update_csa #(
-      .ROWS  (7),
+      .ROWS  (6),
       .WIDTH (GAIN_WIDTH),
       .MASK  (GAIN_MASK)
     ) u_gain_tree (
@@ -214,7 +211,9 @@ module pimc_update_tap
     assign second_m = (part == 0) ? step.q : step.i;
 
     always_comb begin
-      rows = '{default: '0};
+      for (int r = 0; r < PRODUCT_ROWS; r++) begin
+        rows[r] = '0;
+      end
       for (int j = 0; j < 8; j++) begin
         logic [2:0] second_digit;
         second_digit = digit_b[j];
@@ -253,8 +252,9 @@ module pimc_update_tap
     product_c <= ~operand_c;
   end
 
-  // Round at 14 + MU bits, or at 20 for u, and add c. The rounded step of a tap never needs its limit: over
-  // every g, x and r its largest size is 31713. So only c + d is limited, and u goes the same way with c = 0.
+  // Round at 14 + MU bits, or at 20 for u, and add c. The rounded step of a tap never reaches its limit,
+  // because its largest size over every g, x and r is 31713, so only c + d is limited. u goes the same way
+  // with c = 0.
   for (genvar part = 0; part < 2; part++) begin : g_round
     logic [20:0] c;
     logic        low_carry;
@@ -267,21 +267,16 @@ module pimc_update_tap
     logic [19:0] add_sum;
     logic [19:0] add_carry;
     logic [19:0] add_upper;
-    logic [3:0]  part_shift;
 
     assign c = 21'((part == 0) ? product_c.i : product_c.q);
-
-    // The second part keeps its copy of the shift inverted, so that the two copies stay apart and each
-    // drives half of the shifters.
-    assign part_shift = (part == 0) ? shift[0] : ~shift[1];
 
     // carry into bit 14 + shift, and whether the bits below it are zero, from the carry-save form
     assign low_carry = below_carry(product_sum[part][28:0], product_carry[part][28:0], keep);
     assign tie = below_zero(product_sum[part][28:0], product_carry[part][28:0], keep);
 
     // the 21 bits from 14 + shift up
-    assign high_sum = 21'(product_sum[part][W-1:14] >> part_shift);
-    assign high_carry = 21'(product_carry[part][W-1:14] >> part_shift);
+    assign high_sum = 21'(product_sum[part][W-1:14] >> shift);
+    assign high_carry = 21'(product_carry[part][W-1:14] >> shift);
 
     // Bit 0 of the rounded value is cleared on a tie. c goes in with the rest in carry-save form. Of the
     // carries out of bit 0, the early one takes the free low bit of the carry row and the late one, from the
@@ -413,39 +408,25 @@ module pimc_update_tap
   end
 
   // g = (min(32767, max(|c.i|, |c.q|)) >> 3) + G0. |c| >> 3 is the one's complement of c >> 3, plus one
-  // when c is negative with its low three bits clear. The larger one's complement wins (on a tie either
-  // part's one), and that one rides as the carry into the add of G0, dropped where |c| >> 3 would be 4096.
+  // when c is negative with its low three bits clear, the one dropped where |c| >> 3 would be 4096. Both
+  // parts are added to G0 while the larger one's complement is found (on a tie, the part with the one).
   function automatic logic [12:0] tap_gain(input cplx16_t value, input logic [11:0] floor_value);
     logic [11:0] folded_i;
     logic [11:0] folded_q;
     logic        one_i;
     logic        one_q;
-    logic [11:0] folded;
-    logic        one;
+    logic [12:0] gain_i;
+    logic [12:0] gain_q;
     folded_i = value.i[14:3] ^ {12{value.i[15]}};
     folded_q = value.q[14:3] ^ {12{value.q[15]}};
-    one_i = value.i[15] & (value.i[2:0] == 3'd0);
-    one_q = value.q[15] & (value.q[2:0] == 3'd0);
-    if (folded_i > folded_q) begin
-      folded = folded_i;
-      one = one_i;
-    end else if (folded_i < folded_q) begin
-      folded = folded_q;
-      one = one_q;
-    end else begin
-      folded = folded_i;
-      one = one_i | one_q;
+    one_i = value.i[15] & (value.i[2:0] == 3'd0) & (folded_i != 12'hfff);
+    one_q = value.q[15] & (value.q[2:0] == 3'd0) & (folded_q != 12'hfff);
+    gain_i = {1'b0, folded_i} + {1'b0, floor_value} + 13'(one_i);
+    gain_q = {1'b0, folded_q} + {1'b0, floor_value} + 13'(one_q);
+    if (folded_i > folded_q || (folded_i == folded_q && one_i)) begin
+      return gain_i;
     end
-    return {1'b0, folded} + {1'b0, floor_value} + 13'(one & (folded != 12'hfff));
-  endfunction
-
-  // radix-4 digit j of a 9-bit value
-  function automatic logic [2:0] booth9(input logic [8:0] value, input int j);
-    logic [9:0] wide;
-    logic [2:0] bits;
-    wide = {value[8], value};
-    bits = {wide[2*j + 1], wide[2*j], (j == 0) ? 1'b0 : wide[2*j - 1]};
-    return {bits[2], bits[1] ^ bits[0], (bits == 3'b100) | (bits == 3'b011)};
+    return gain_q;
   endfunction
 
   // the digit times g, in the form of booth_row, 2**14 above
@@ -461,24 +442,20 @@ module pimc_update_tap
   function automatic logic [GAIN_WIDTH-1:0] gain_offset();
     logic [GAIN_WIDTH-1:0] total;
     total = GAIN_WIDTH'(16);
-    for (int j = 0; j < 5; j++) begin
+    for (int j = 0; j < 4; j++) begin
       total = total - (GAIN_WIDTH'(1) << (2*j + 14));
     end
     return total;
   endfunction
 
-  function automatic logic [7*GAIN_WIDTH-1:0] gain_mask();
-    logic [7*GAIN_WIDTH-1:0] mask;
+  function automatic logic [6*GAIN_WIDTH-1:0] gain_mask();
+    logic [6*GAIN_WIDTH-1:0] mask;
     mask = '0;
-    for (int j = 0; j < 5; j++) begin
-      for (int b = 0; b < 15; b++) begin
-        if (2*j + b < GAIN_WIDTH) begin
-          mask[j*GAIN_WIDTH + 2*j + b] = 1'b1;
-        end
-      end
-      mask[5*GAIN_WIDTH + 2*j] = 1'b1;
+    for (int j = 0; j < 4; j++) begin
+      mask[j*GAIN_WIDTH + 2*j +: 15] = '1;
+      mask[4*GAIN_WIDTH + 2*j] = 1'b1;
     end
-    mask[6*GAIN_WIDTH +: GAIN_WIDTH] = gain_offset();
+    mask[5*GAIN_WIDTH +: GAIN_WIDTH] = gain_offset();
     return mask;
   endfunction
 
@@ -570,8 +547,8 @@ module pimc_update_tap
     return mask;
   endfunction
 
-  // Carry into bit 14 + shift of a + b, by a tree over the generate and propagate pairs. keep marks bits 14
-  // to 28 below that bit, and the bits above are made to propagate.
+  // Carry into bit 14 + shift of a + b, by a tree over the generate and propagate pairs. low marks the bits
+  // from 14 to 28 that lie below that bit, and the bits above are made to propagate.
   function automatic logic below_carry(input logic [28:0] a, input logic [28:0] b, input logic [14:0] low);
     logic [28:0] mask;
     logic [31:0] generate_bits;
