@@ -11,8 +11,9 @@ one flat ASAP7 hard macro clocked at 1.0 GHz, with nine SRAMs.
 **Status: not signed off.** The RTL passes every testbench run bit-exactly
 against the reference model. The design is placed on the planned floorplan,
 but it is about twice the planned size and misses 1.0 GHz at the slow corner;
-no clock tree, routing or GDS exists yet. The figures below come from commit
-`79c3170` and the runs named in the table.
+no clock tree, routing or GDS exists yet. The sign-off figures on the sources
+come from commit `5587252`; the flow figures from the runs named in the table,
+whose commits are in `runs/README.rst`.
 
 ![Placed design, run r01](doc/img/placed.png)
 
@@ -26,13 +27,13 @@ band.*
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | WNS -486.5 ps after placement, ideal clocks | run r01 |
 | fabric clock | 250 MHz | WNS +1030 ps after placement | run r01 |
-| sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | `signoff --only bench`, run test=workload |
+| sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | `signoff --only lock,design,bench,mutants` at `5587252`, run test=workload |
 | receive-to-corrected latency | at most 6 cycles | 2 | same |
-| bit-exact output | every corrected sample equals the model | 12 of 12 runs pass | `signoff --only lock,design,bench` |
-| size | about 50,000 placed cells | 111,119 cells after synthesis, one scanner lane | run r02 |
+| bit-exact output | every corrected sample equals the model | 12 of 12 runs pass | same run |
+| size | about 50,000 placed cells | 111,119 cells after synthesis, one scanner lane (the update lane has since shrunk by about 7,000 cells in a trial synthesis) | run r02 |
 | outline | 3:2 at 52% starting utilization | 52.00% in a 301.0 x 199.8 um core | run r01 |
 | pin edges, SRAM placement, halos, chains | as planned | all pass | floorplan check, run r01 |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% and 85% | `signoff --only mutants` at `882bd77` |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% and 85% | same run |
 | setup and hold at SS and FF, skew, IR drop, SLVT share, idle power | see the specification | not measured yet | |
 
 ## Using the repository
@@ -73,3 +74,18 @@ stage restarts when the content of its inputs changes.
 - Six surviving mutants, listed with their analysis in run record r02; one (a carry in the update lane's squarer) still needs a test.
 - Clock tree, routing, GDS, the full sign-off run, coverage, the scan shift
   simulation, skew, SLVT share and idle power are not done yet.
+
+Known weaknesses, found by the unit tests and reviews of the code and not yet
+fixed:
+
+- An `hresetn` pulse of one to three `hclk` cycles that lands beside an
+  acknowledge can make the core apply the interrupted image a second time, at
+  an index that no register records. The end state is the default image.
+- The receive path's estimate-order assertion can fire before the first reset
+  when registers start from random values (`+verilator+rand+reset`); sign-off
+  runs the RTL bench without that option.
+- The AHB read path takes the held status words straight into `ahb_hrdata`
+  through the address multiplexer. It is bounded by `set_max_delay`, but the
+  crossing check of a full sign-off run has not judged it yet.
+- The reset check runs on the synthesized netlist, because Icarus cannot
+  compile the RTL.
