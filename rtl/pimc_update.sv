@@ -283,7 +283,7 @@ module pimc_update
   );
 
   always_ff @(posedge pipe_clk) begin
-    gain_g <= capture_gain(chain_c[0], set_g0);
+    gain_g <= proportionate_gain(chain_c[0], set_g0);
     gain_power <= power_sum + power_carry;
   end
 
@@ -459,26 +459,6 @@ module pimc_update
       upd_gen <= work_gen;
     end
   end
-
-  // g = (min(32767, max(|c.i|, |c.q|)) >> 3) + G0, formed as in the tap pipeline
-  function automatic logic [12:0] capture_gain(input cplx16_t value, input logic [11:0] floor_value);
-    logic [11:0] folded_i;
-    logic [11:0] folded_q;
-    logic        one_i;
-    logic        one_q;
-    logic [12:0] gain_i;
-    logic [12:0] gain_q;
-    folded_i = value.i[14:3] ^ {12{value.i[15]}};
-    folded_q = value.q[14:3] ^ {12{value.q[15]}};
-    one_i = value.i[15] & (value.i[2:0] == 3'd0) & (folded_i != 12'hfff);
-    one_q = value.q[15] & (value.q[2:0] == 3'd0) & (folded_q != 12'hfff);
-    gain_i = {1'b0, folded_i} + {1'b0, floor_value} + 13'(one_i);
-    gain_q = {1'b0, folded_q} + {1'b0, floor_value} + 13'(one_q);
-    if (folded_i > folded_q || (folded_i == folded_q && one_i)) begin
-      return gain_i;
-    end
-    return gain_q;
-  endfunction
 
   function automatic logic [11*16-1:0] power_mask();
     logic [11*16-1:0] mask;

@@ -125,7 +125,7 @@ module pimc_update_tap
   // Form the gain of the tap read this cycle. The digits of -x.q are those of x.q negated, and four digits
   // cover both, -(-128) included.
   always_ff @(posedge pipe_clk) begin
-    gain <= tap_gain(coef, floor_gain);
+    gain <= proportionate_gain(coef, floor_gain);
     for (int j = 0; j < 4; j++) begin
       gain_digit[0][j] <= booth(16'(x.i), j);
       gain_digit[1][j] <= booth(16'(x.q), j) ^ 3'b100;
@@ -406,28 +406,6 @@ module pimc_update_tap
     assign block_sum[s] = total;
     assign q[s] = value;
   end
-
-  // g = (min(32767, max(|c.i|, |c.q|)) >> 3) + G0. |c| >> 3 is the one's complement of c >> 3, plus one
-  // when c is negative with its low three bits clear, the one dropped where |c| >> 3 would be 4096. Both
-  // parts are added to G0 while the larger one's complement is found (on a tie, the part with the one).
-  function automatic logic [12:0] tap_gain(input cplx16_t value, input logic [11:0] floor_value);
-    logic [11:0] folded_i;
-    logic [11:0] folded_q;
-    logic        one_i;
-    logic        one_q;
-    logic [12:0] gain_i;
-    logic [12:0] gain_q;
-    folded_i = value.i[14:3] ^ {12{value.i[15]}};
-    folded_q = value.q[14:3] ^ {12{value.q[15]}};
-    one_i = value.i[15] & (value.i[2:0] == 3'd0) & (folded_i != 12'hfff);
-    one_q = value.q[15] & (value.q[2:0] == 3'd0) & (folded_q != 12'hfff);
-    gain_i = {1'b0, folded_i} + {1'b0, floor_value} + 13'(one_i);
-    gain_q = {1'b0, folded_q} + {1'b0, floor_value} + 13'(one_q);
-    if (folded_i > folded_q || (folded_i == folded_q && one_i)) begin
-      return gain_i;
-    end
-    return gain_q;
-  endfunction
 
   // the digit times g, in the form of booth_row, 2**14 above
   function automatic logic [14:0] gain_row(input logic [12:0] g, input logic [2:0] digit);
