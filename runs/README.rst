@@ -32,13 +32,31 @@ tree yet. Hold is not reported before the tree.
      - 29,374 after synthesis
    * - r02
      - 79c3170
-     - see record
+     - global placement, then detailed placement with repair (not finished)
      - 111,119
-     - see record
-     - see record
+     - -427.1
+     - -287.2
      - not run
      - not run
      - not run
      - 24,003 after synthesis
+   * - ci
+     - 7fe5654
+     - global placement (the CI flow), in a fresh clone
+     - as r02
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not run
+     - as r02
+
+The r02 figures are those at the start of the timing repair in detailed
+placement, after timing-driven global placement and ``repair_design``. The
+``ci`` row is a run of ``.ci/run`` in a fresh clone, which ended with exit 0 in
+about 60 minutes: the floorplan check passed, ``signoff run --early`` passed 5
+of 5 checks (23 of 23 sdc items), the four-state reset check passed and
+rejected the bad netlist, and the sign-off run on the sources was open only on
+mutants, which a later commit closed.
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-netlist.rst``.

@@ -73,4 +73,14 @@ Synthesis (``synth_stat.txt``)::
    111119  2.4E+04 cells
    Chip area for module '\\pimc': 24003.083340
 
-The placement figures of this run are in the table of runs once it ends.
+Timing-driven global placement and ``repair_design`` left, at the start of
+the timing repair in detailed placement (``3_place.log``)::
+
+   WNS -427.127   StTNS -287210.3   violating endpoints 2016   worst u_datapath.u_kgen.ii_hi...
+
+Narrowing the update lane took about 60 ps off the worst slack and more than
+half of the failing endpoints against r01. The worst paths are still in the
+kernel generator's products. The detailed placement repair had not ended when
+the session stopped, so no final r02 placement figure exists, and the floorplan
+check and ``signoff run --early`` were run on the r02 global placement instead:
+both passed.
