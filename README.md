@@ -25,7 +25,7 @@ band.*
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | WNS -486.5 ps after placement, ideal clocks | run r01 |
+| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | WNS -427.1 ps after global placement (r02), -486.5 ps after detailed placement (r01), ideal clocks | runs r01, r02 |
 | fabric clock | 250 MHz | WNS +1030 ps after placement | run r01 |
 | sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | `signoff --only lock,design,bench,mutants` at `5587252`, run test=workload |
 | receive-to-corrected latency | at most 6 cycles | 2 | same |
@@ -65,9 +65,9 @@ stage restarts when the content of its inputs changes.
 
 ## Open items
 
-- Timing: placed WNS of -486.5 ps on `clk` in run r01; the kernel generator's
-  and MAC lanes' multipliers and the update lane need more pipelining or a
-  faster adder mapping.
+- Timing: WNS of -427.1 ps on `clk` after global placement in run r02; the
+  kernel generator's and MAC lanes' multipliers need more pipelining or a
+  faster adder mapping. The target for this stage is -50 ps.
 - Size: 111,119 synthesized cells against about 50,000 planned. The plan's
   estimate of 6,900 um2 of cells was low for the storage that the
   specification fixes (22,000 flops at r01).
