@@ -40,6 +40,16 @@ tree yet. Hold is not reported before the tree.
      - not run
      - not run
      - 24,003 after synthesis
+   * - r03
+     - 79c3170
+     - detailed placement with repair (worst 20% of endpoints)
+     - 110,850
+     - -380.6
+     - -318.5
+     - not run
+     - not run
+     - not run
+     - 23,967 after synthesis; 26,566 placed (54% of the core)
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
@@ -58,5 +68,14 @@ about 60 minutes: the floorplan check passed, ``signoff run --early`` passed 5
 of 5 checks (23 of 23 sdc items), the four-state reset check passed and
 rejected the bad netlist, and the sign-off run on the sources was open only on
 mutants, which a later commit closed.
+
+Run r03 is the same RTL as r02 taken through the whole flow at two threads
+(83.5 minutes). Its core is 271.404 x 180.360 um (52.00% at the first
+floorplan, 52.34% with taps), its die 273.564 x 182.520 um, and its placed
+cells are 95,137 RVT and 26,206 LVT with no SLVT. ``hclk`` meets with
++1,248.8 ps. The worst path runs from the configuration's triple table through
+the kernel generator's operand select and half a multiplier in one stage. The
+floorplan check passed all 45 items, and it failed with seven items on a copy
+of the database with H0 turned to R0 and one chain cut.
 
 Records: ``r01-first-synthesis.rst``, ``r02-trial-netlist.rst``.

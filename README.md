@@ -15,9 +15,9 @@ no clock tree, routing or GDS exists yet. The sign-off figures on the sources
 come from commit `5587252`; the flow figures from the runs named in the table,
 whose commits are in `runs/README.rst`.
 
-![Placed design, run r01](doc/img/placed.png)
+![Placed design, run r03](doc/img/placed.png)
 
-*Placed design of run r01: history SRAMs H0 to H3 in two columns around the
+*Placed design of run r03: history SRAMs H0 to H3 in two columns around the
 centre channel, park SRAMs P0 to P3 in the corners, the score SRAM on the east
 band.*
 
@@ -25,14 +25,14 @@ band.*
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | WNS -427.1 ps after global placement (r02), -486.5 ps after detailed placement (r01), ideal clocks | runs r01, r02 |
-| fabric clock | 250 MHz | WNS +1030 ps after placement | run r01 |
+| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | WNS -380.6 ps, TNS -318.5 ns after detailed placement, ideal clocks | run r03 |
+| fabric clock | 250 MHz | WNS +1,248.8 ps after placement | run r03 |
 | sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | `signoff --only lock,design,bench,mutants` at `5587252`, run test=workload |
 | receive-to-corrected latency | at most 6 cycles | 2 | same |
 | bit-exact output | every corrected sample equals the model | 12 of 12 runs pass | same run |
 | size | about 50,000 placed cells | 111,119 cells after synthesis, one scanner lane (the update lane has since shrunk by about 7,000 cells in a trial synthesis) | run r02 |
-| outline | 3:2 at 52% starting utilization | 52.00% in a 301.0 x 199.8 um core | run r01 |
-| pin edges, SRAM placement, halos, chains | as planned | all pass | floorplan check, run r01 |
+| outline | 3:2 at 52% starting utilization | 52.00% in a 271.4 x 180.4 um core | run r03 |
+| pin edges, SRAM placement, halos, chains | as planned | 45 of 45 items pass | floorplan check, run r03 |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% and 85% | same run |
 | setup and hold at SS and FF, skew, IR drop, SLVT share, idle power | see the specification | not measured yet | |
 
@@ -65,9 +65,10 @@ stage restarts when the content of its inputs changes.
 
 ## Open items
 
-- Timing: WNS of -427.1 ps on `clk` after global placement in run r02; the
-  kernel generator's and MAC lanes' multipliers need more pipelining or a
-  faster adder mapping. The target for this stage is -50 ps.
+- Timing: WNS of -380.6 ps on `clk` after placement in run r03; the kernel
+  generator's operand select and multipliers, the MAC lanes and the update
+  lane taps need more pipelining or a faster adder mapping. The target for
+  this stage is -50 ps.
 - Size: 111,119 synthesized cells against about 50,000 planned. The plan's
   estimate of 6,900 um2 of cells was low for the storage that the
   specification fixes (22,000 flops at r01).
