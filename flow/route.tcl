@@ -15,11 +15,20 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
   }
 }
 
+# Stop the router after ROUTE_ITERATIONS passes when make is given one. A
+# first pass of the full design uses a single pass, since each takes over two
+# hours at eight threads, and leaves the rest to the DRC count below.
+set iterations $::pimc(route_iterations)
+if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+  set iterations $::env(ROUTE_ITERATIONS)
+}
+puts "detailed route: at most $iterations passes"
+
 # detailed route
 set step [clock seconds]
 write_guides $::pimc(results)/route.guide
 detailed_route -output_drc $::pimc(reports)/5_route_drc.rpt -output_maze $::pimc(results)/maze.log \
-  -droute_end_iter $::pimc(route_iterations) -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter $iterations -drc_report_iter_step 5 -verbose 1
 puts "detailed route done in [pimc_elapsed $step]"
 
 # count the router's violations and the antennas on the final wires
