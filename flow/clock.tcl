@@ -81,7 +81,7 @@ proc pimc_pad {iterm count name} {
   lassign [[$iterm getInst] getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $::pimc(clock_pad_buffer) -load_pins [list [$iterm getName]] \
-      -location [list [pimc_um $x] [pimc_um $y]] -buffer_name $name -net_name $name
+      -location [list [pimc_um $x] [pimc_um $y]] -buffer_name $name -net_name ${name}_net
   }
   return $count
 }

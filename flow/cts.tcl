@@ -21,8 +21,8 @@ foreach clock [all_clocks] {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [pimc_um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [pimc_um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    insert_buffer -buffer_cell $::pimc(clock_root_buffer) -net [$bterm getName] -location [list $x $y] \
-      -buffer_name [$bterm getName]_root -net_name [$bterm getName]_root
+    insert_buffer -buffer_cell $::pimc(clock_port_buffer) -net [$bterm getName] -location [list $x $y] \
+      -buffer_name [$bterm getName]_port_buffer -net_name [$bterm getName]_port
   }
 }
 detailed_placement

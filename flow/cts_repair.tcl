@@ -112,7 +112,7 @@ foreach move $moves {
   lassign $move pins x y
   set name portclk_[incr moved]
   insert_buffer -buffer_cell $::pimc(port_clock_buffer) -load_pins [lmap pin $pins {$pin getName}] \
-    -location [list [pimc_um $x] [pimc_um $y]] -buffer_name $name -net_name $name
+    -location [list [pimc_um $x] [pimc_um $y]] -buffer_name $name -net_name ${name}_net
 }
 set delayed 0
 for {set round 0} {$round < $::pimc(balance_rounds)} {incr round} {
@@ -138,7 +138,7 @@ for {set round 0} {$round < $::pimc(balance_rounds)} {incr round} {
     lassign [[[lindex $pins 0] getInst] getLocation] x y
     for {set index 0} {$index < $needed} {incr index} {
       insert_buffer -buffer_cell $::pimc(clock_pad_buffer) -load_pins [lmap pin $pins {$pin getName}] \
-        -location [list [pimc_um $x] [pimc_um $y]] -buffer_name clkport -net_name clkport
+        -location [list [pimc_um $x] [pimc_um $y]] -buffer_name clkport -net_name clkport_net
       incr count
     }
   }
@@ -165,7 +165,9 @@ estimate_parasitics -placement
 set step [clock seconds]
 repair_timing -setup -repair_tns $::pimc(cts_repair_tns) -skip_last_gasp
 set before [llength [$block getInsts]]
+unset_dont_use [get_lib_cells $::pimc(hold_cells)]
 repair_timing -hold -hold_margin $::pimc(hold_margin)
+set_dont_use [get_lib_cells $::pimc(hold_cells)]
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 check_placement -verbose

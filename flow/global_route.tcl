@@ -27,18 +27,31 @@ puts "global route done in [pimc_elapsed $step]"
 estimate_parasitics -global_routing
 
 # report timing on the global routes
-set slow [sta::find_scene slow]
-set fast [sta::find_scene fast]
 set report [open $::pimc(reports)/5_route_timing.txt w]
-set lines [list \
-  [format "global route, setup at slow: WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]] \
-  [format "global route, hold at fast: WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]]
-foreach line $lines {
-  puts $line
-  puts $report $line
+proc pimc_route_timing {report label} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  foreach line [list \
+    [format "%s, setup at slow: WNS %.1f ps, TNS %.1f ps" $label [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]] \
+    [format "%s, hold at fast: WNS %.1f ps, TNS %.1f ps" $label [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]] {
+    puts $line
+    puts $report $line
+  }
 }
+pimc_route_timing $report "global route"
+
+# Repair setup on the global routes, where long nets that placement
+# estimated as short ones now miss, and route the changed nets again.
+set step [clock seconds]
+repair_timing -setup -repair_tns $::pimc(cts_repair_tns) -skip_last_gasp
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::pimc(reports)/5_route_congestion_repair.rpt
+estimate_parasitics -global_routing
+puts "setup repair on the global routes done in [pimc_elapsed $step]"
+pimc_route_timing $report "after setup repair"
 
 # Check and repair antennas only where the technology gives rules. ASAP7's
 # gives none, and the check on the global routes then spent over half an

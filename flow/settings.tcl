@@ -42,6 +42,11 @@ set ::pimc(repair_tns) 100
 set ::pimc(clock_layer) M5
 set ::pimc(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set ::pimc(clock_root_buffer) BUFx16f_ASAP7_75t_L
+
+# The tree builder skips a net that one of its own buffer masters drives
+# (CTS-0105), and then left every hclk register on the port buffer's net.
+# The port buffer is therefore a master outside the builder's list.
+set ::pimc(clock_port_buffer) BUFx12_ASAP7_75t_L
 set ::pimc(clock_pad_buffer) BUFx4_ASAP7_75t_L
 
 # One pad buffer delays a group by about 30 ps at the slow corner. Balance the
@@ -60,8 +65,14 @@ set ::pimc(port_window) 20
 set ::pimc(port_lead) 25
 set ::pimc(port_clock_buffer) BUFx8_ASAP7_75t_L
 
-# timing repair after the tree
-set ::pimc(hold_margin) 15
+# Timing repair after the tree. The SDC's 10 ps hold uncertainty already
+# stands in every check. A further 15 ps sent about 8,000 scan hops with 10
+# to 20 ps of hold slack to repair, so the margin is kept small.
+set ::pimc(hold_margin) 5
+
+# Free the platform's delay cells for hold repair alone: one gives the delay
+# of several buffers on a short scan hop.
+set ::pimc(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set ::pimc(cts_repair_tns) 20
 
 # routing
