@@ -1,0 +1,127 @@
+r13: a tree for hclk, and hold repair sized to the scan hops
+===========================================================
+
+Run r13 starts from r11's placement (``3_place.odb``, unchanged, since no
+placement input changed) and runs the tree, repair and global-route stages
+of commit ``706d812`` at six threads, beside the detailed router of r12.
+
+Causes
+------
+
+The port root buffers were ``BUFx16f_ASAP7_75t_L``, which is also the tree
+builder's root buffer. The builder skips a net that one of its own buffer
+masters drives, so it built no tree on either root net::
+
+   [WARNING CTS-0105] Net "hclk_root24662" already has clock buffer hclk_root24662. Skipping...
+   [WARNING CTS-0105] Net "clk_root24661" already has clock buffer clk_root24661. Skipping...
+
+On ``clk`` this cost little, because every register sits behind a root
+gate whose output net does get a tree. Every ``hclk`` register, though, hung
+on the root buffer's own net (275 fF, 150 ps of wire at the fast corner), and
+the balancing step then put a chain of up to five ``BUFx4`` in front of 337
+register groups (881 buffers). This is the ``hclk`` skew of 106.4 ps in r11.
+
+A hold histogram on r11's tree database, before repair, showed that most
+endpoints that the repair touched were not failing at all. Of 17,728 scan
+inputs, 5,581 had negative hold slack, and 7,949 more had 10 to 20 ps, which
+the 15 ps hold margin sent to repair as well. The SDC's 10 ps hold
+uncertainty already stands in every check.
+
+Changes
+-------
+
+- The clock ports get ``BUFx12_ASAP7_75t_L``, a master outside the
+  builder's list, so the builder now builds a tree below it.
+- Inserted clock nets are named apart from their buffers
+  (``clkpad_net``, ``portclk_net``), so the netlist no longer needs the
+  rename in the finish stage. The rename stays until a routed database of
+  this flow has passed through the finish stage.
+- The hold margin is 5 ps, and the platform's delay cells
+  (``HB1xp67`` to ``HB4xp67``) are freed during hold repair only.
+- Setup is repaired on the global routes, then the changed nets are routed
+  again incrementally.
+
+Results
+-------
+
+The tree stage took 7.0 minutes (11.5 in r11). ``hclk`` now needs no
+balancing buffers, and ``clk`` needed 142 (135 in r11)::
+
+   [INFO CTS-0011]  Clock net "hclk_port24662_regs" for registers has 336 sinks.
+     clk round 0: 136 groups, latest 636.5 ps, 113 buffers added below 576.5 ps
+     hclk round 0: 2 groups, latest 202.8 ps, 0 buffers added below 142.8 ps
+
+The repair stage (26.1 minutes)::
+
+   647 port registers on clk, mean arrival 586.1 ps, 20 late groups
+   port registers moved in 19 groups and delayed with 10 buffers in 5.0 min, now -17.6 to 36.9 ps from the mean
+   [INFO RSZ-0046] Found 8085 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 8935 hold buffers.
+   timing repair and legalization done in 17.9 min, 13175 hold buffers
+   hclk  slow    506 sinks  insertion  171.6 to  189.0 ps, mean  177.6, skew  17.4 ps
+   hclk  fast    506 sinks  insertion  103.4 to  110.2 ps, mean  106.6, skew   6.8 ps
+   clk   slow  17233 sinks  insertion  521.2 to  590.7 ps, mean  543.9, skew  69.4 ps, SRAMs  529.1 to  581.4 ps
+   clk   fast  17233 sinks  insertion  312.7 to  366.5 ps, mean  329.7, skew  53.8 ps, SRAMs  322.0 to  366.5 ps
+   setup at slow: WNS -33.8 ps, TNS -1228.7 ps
+   hold at fast: WNS -53.7 ps, TNS -7325.4 ps
+
+The repair stage's "hold buffers" line counts every instance added by hold
+repair, which is more than the resizer's own count. The worst hold paths
+left are receive input ports (``rx_i[54]`` to ``u_rx.g_branch[3].in_rx[6]``,
+-53.7 ps). Their budget counts from a reference register on the always-on
+branch that is at the mean at the slow corner, but arrives 75 ps before the
+port register at the fast one. The resizer put three buffers on the port
+and stopped (RSZ-0064).
+
+Global routing (96.2 minutes, of which 50.2 went to setup repair) ended
+with no overflow before the repair; the incremental routing after it
+printed no congestion table::
+
+   M2             1032948        374641           36.27%             0 /  0 /  0
+   M3             1423224        521934           36.67%             0 /  0 /  0
+   Total          6422687       1519647           23.66%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1088192 um
+   global route, setup at slow: WNS -97.9 ps, TNS -27062.0 ps
+   global route, hold at fast: WNS -31.5 ps, TNS -3753.1 ps
+   after setup repair, setup at slow: WNS -80.4 ps, TNS -4004.0 ps
+   after setup repair, hold at fast: WNS -40.8 ps, TNS -7162.4 ps
+
+The setup repair swapped 4,296 cells to a faster flavour, added 147 buffers,
+and ended on the slot sequencer's stall at a clock-gate enable
+(``u_seq.u_slot_gate.u_cell/ENA``), the path that the specification names
+as a risk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r11b
+     - r13
+   * - ``hclk`` balancing buffers, skew at SS
+     - 881, 106.4 ps
+     - 0, 17.4 ps
+   * - ``clk`` insertion at SS, skew at SS and FF
+     - 557.8 ps, 65.0 and 60.9 ps
+     - 590.7 ps, 69.4 and 53.8 ps
+   * - hold endpoints found, instances added by hold repair
+     - 17,167, 18,385
+     - 8,085, 13,175
+   * - setup and hold WNS after the tree
+     - -19.3 ps, -82.5 ps
+     - -33.8 ps, -53.7 ps
+   * - hold TNS after the tree
+     - -43.4 ns
+     - -7.3 ns
+   * - setup and hold WNS at global route
+     - -118.4 ps, -100.2 ps
+     - -97.9 ps, -31.5 ps
+   * - after setup repair on the global routes
+     - not run
+     - -80.4 ps (TNS -4.0 ns), hold -40.8 ps
+   * - wirelength at global route
+     - 1,106,057 um
+     - 1,088,192 um
+
+``clk`` insertion rose by 33 ps, because the builder now also builds the
+short tree from the port buffer to the root gates. Detailed routing of this
+database has not run.
