@@ -5,8 +5,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NUM_CORES ?= 4
 
-# empty: the router's own limit in flow/settings.tcl
-ROUTE_ITERATIONS ?=
+# detailed-router passes; empty for the limit in flow/settings.tcl
+ROUTE_PASSES ?=
 WORK_HOME ?= $(CURDIR)/build/flow
 
 include flow/config.mk
@@ -23,7 +23,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) TMPDIR=/tmp \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-export FLOW_HOME PLATFORM_DIR NUM_CORES PIMC_ROOT DONT_USE ROUTE_ITERATIONS
+export FLOW_HOME PLATFORM_DIR NUM_CORES PIMC_ROOT DONT_USE ROUTE_PASSES
 export RESULTS_DIR = $(RESULTS)
 export LOG_DIR = $(LOGS)
 export REPORTS_DIR = $(REPORTS)

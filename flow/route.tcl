@@ -15,20 +15,22 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
   }
 }
 
-# Stop the router after ROUTE_ITERATIONS passes when make is given one. A
-# first pass of the full design uses a single pass, since each takes over two
-# hours at eight threads, and leaves the rest to the DRC count below.
-set iterations $::pimc(route_iterations)
-if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
-  set iterations $::env(ROUTE_ITERATIONS)
+# Stop the router after ROUTE_PASSES passes when make is given a count. A
+# first pass of the full design takes one, since each takes about two hours
+# at eight threads, and leaves the rest to the DRC count below. The router
+# numbers its passes from 0 and ends after the one that -droute_end_iter
+# names, so a count of 1 is -droute_end_iter 0.
+set last_pass $::pimc(route_iterations)
+if {[info exists ::env(ROUTE_PASSES)] && $::env(ROUTE_PASSES) ne ""} {
+  set last_pass [expr {$::env(ROUTE_PASSES) - 1}]
 }
-puts "detailed route: at most $iterations passes"
+puts "detailed route: last pass $last_pass, counted from 0"
 
 # detailed route
 set step [clock seconds]
 write_guides $::pimc(results)/route.guide
 detailed_route -output_drc $::pimc(reports)/5_route_drc.rpt -output_maze $::pimc(results)/maze.log \
-  -droute_end_iter $iterations -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter $last_pass -drc_report_iter_step 5 -verbose 1
 puts "detailed route done in [pimc_elapsed $step]"
 
 # count the router's violations and the antennas on the final wires
