@@ -131,6 +131,26 @@ at the fast corner.
      - 0 at global route (24.0% of the M2 to M7 resources)
      - not run
      - 28,752 after the tree
+   * - r12
+     - 92d2e0e (repair stage) and f7f8339 (routing), on r11b's global routes
+     - detailed route, first pass (40,840 violations), stopped in the second
+     - as r11
+     - as r11b
+     - as r11b
+     - as r11b
+     - as r11b
+     - 40,840 after the router's first pass
+     - as r11b
+   * - r13
+     - 706d812, from r11's placement
+     - global route with setup repair; detailed route, one pass (running)
+     - as r11
+     - -33.8 after the tree, -97.9 at global route, -80.4 after its setup repair
+     - -1.2 after the tree, -27.1 at global route, -4.0 after its setup repair
+     - WNS -53.7 ps, TNS -7.3 ns at FF after the tree (13,175 instances added); -31.5 ps at global route, -40.8 ps after its setup repair
+     - 0 at global route before the setup repair (23.7% of the M2 to M7 resources)
+     - not yet
+     - not yet
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
@@ -162,6 +182,7 @@ of the database with H0 turned to R0 and one chain cut.
 Records: ``r01-first-synthesis.rst``, ``r02-trial-netlist.rst``,
 ``r04-booth-synthesis.rst``, ``r06-register-copies.rst`` (r05 and r06),
 ``r08-placement-met.rst``, ``r09-operand-registers.rst``, ``r10-first-clock-tree.rst``,
-``r11-first-full-pass.rst``, and the
+``r11-first-full-pass.rst``, ``r12-one-router-pass.rst``,
+``r13-clock-port-and-hold.rst``, and the
 mutant record ``m01-mutant-survivors.rst``. Run r07 (commit ``3d6d27e``) was stopped in global
 placement when r08 took its RTL with more fixes.
