@@ -14,6 +14,11 @@ model = ["rtl/sram/fakeram7_64x256.sv"]
 name = "fakeram_256x64"
 model = ["rtl/sram/fakeram_256x64.sv"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where a scan chain passes from hclk flops to clk flops"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func/pimc.sdc"]
