@@ -19,6 +19,29 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch where a scan chain passes from hclk flops to clk flops"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are taken alike and BUSY as IDLE, so a transfer is decided by HTRANS[1] alone"
+
+# configuration transfer between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req_tgl", "u_cfg.ack_tgl", "u_seq.core_busy"]
+reason = "request and acknowledge toggles of the configuration transfer, and the core-unavailable level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.image"]
+to = ["u_cfg.cfg_next"]
+reason = "the image is held while its request toggle is in flight, and the core captures it on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.status"]
+to = ["u_ahb.ahb_hrdata", "u_ahb.cfg_count", "u_ahb.cfg_index", "u_ahb.sram_rdata"]
+reason = "the status settles a cycle before the acknowledge toggles, and the register file takes it only while the synchronized acknowledge is believed"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func/pimc.sdc"]
