@@ -51,6 +51,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::pimc(reports)/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing
 puts "setup repair on the global routes done in [pimc_elapsed $step]"
+
+# tie the supply pins of the cells that the repair added
+global_connect
+pimc_check_supplies
 pimc_route_timing $report "after setup repair"
 
 # Check and repair antennas only where the technology gives rules. ASAP7's
