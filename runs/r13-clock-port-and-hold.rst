@@ -125,3 +125,43 @@ as a risk.
 ``clk`` insertion rose by 33 ps, because the builder now also builds the
 short tree from the port buffer to the root gates. Detailed routing of this
 database has not run.
+
+Paths at global route
+---------------------
+
+The worst paths were read from ``5_1_grt.odb`` with global-route
+parasitics, in a session of its own. The worst setup path starts at
+``rst_n``, whose 500 ps budget counts from a reference register that the
+budgets place at the mean, and ends at the enable of the sequencer's slot
+gate. The gate sits on the always-on branch at 313 ps, about 230 ps before
+the mean, and an ``ICGx2`` wants 56 ps of setup on its enable::
+
+   631.4 ^ u_rx.g_branch[3].in_rx[10]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   500.0 1131.4 v input external delay
+    54.3 1307.4 ^ _202991_/Y (AO21x1_ASAP7_75t_SL)
+        1307.4 ^ u_seq.u_slot_gate.u_cell/ENA (ICGx2_ASAP7_75t_L)
+    21.0 1313.0 ^ u_seq.u_slot_gate.u_cell/CLK (ICGx2_ASAP7_75t_L)
+   -56.0 1227.0   library setup time
+                 -80.4   slack (VIOLATED)
+
+The always-on root gate in that path takes 73.2 ps with a 149.4 ps output
+slew at the slow corner, and a balancing buffer and four of the builder's
+delay buffers (about 165 ps) follow it. Behind the root gate of the update
+unit's branch the builder put six delay buffers ahead of the gate and five
+after it. Next come the sequencer's refill counter (-58.7 ps) and its start
+copies (-41.7 ps).
+
+The worst hold misses are scan hops between root branches. One runs from a
+register of the selector's run branch at 309.7 ps to the update unit's
+pipeline branch at 407.1 ps, through three hold buffers::
+
+   309.7 ^ u_select.threshold[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   376.9 v u_update.part_sum[22]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+   407.1 ^ u_update.part_sum[22]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+          -40.8   slack (VIOLATED)
+
+Of the 300 worst hold endpoints the rest are the receive input ports, at
+about -31 ps each.
+
+Next changes: a lockup latch wherever a scan chain changes root branch,
+stronger root gates, and a look at the budget of ``rst_n`` into early gates.
