@@ -160,8 +160,9 @@ pipeline branch at 407.1 ps, through three hold buffers::
    407.1 ^ u_update.part_sum[22]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
           -40.8   slack (VIOLATED)
 
-Of the 300 worst hold endpoints the rest are the receive input ports, at
-about -31 ps each.
+Of the 300 worst hold endpoints, 155 are scan inputs and 56 are receive
+input registers (about -31 ps each), whose budget counts from a reference
+register that arrives about 75 ps before them at the fast corner.
 
 Next changes: a lockup latch wherever a scan chain changes root branch,
 stronger root gates, and a look at the budget of ``rst_n`` into early gates.
