@@ -166,3 +166,28 @@ register that arrives about 75 ps before them at the fast corner.
 
 Next changes: a lockup latch wherever a scan chain changes root branch,
 stronger root gates, and a look at the budget of ``rst_n`` into early gates.
+
+Detailed routing, one pass
+--------------------------
+
+The router ran one pass (``make ROUTE_PASSES=1``) at eight threads on this
+database, from commit ``706af81``. Pin access took 13 minutes, the pass
+1 hour 45 minutes (2 hours 1 minute in r12), and the stage 128 minutes with
+a peak of 42.3 GB::
+
+   [INFO DRT-0199]   Number of violations = 41134.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    461      0    465      0     33      0     14      0
+   EOL                  0      0   1808      0    510      0    276      0     40      0      5      0      6
+   Metal Spacing      172      0   1010      0   2505      0    751      0    259      0     20      0      6
+   Recheck             31      0   7210      0   4741      0   1315      0    294      0     30      0      2
+   Short                0      1   3596    129   1040     28    643     75    282      7     94      3      4
+   eolKeepOut           0      0  10219      0   1706      0   1142      0    159      0     24      0     18
+   [INFO DRT-0267] cpu time = 13:13:04, elapsed time = 01:44:45, memory = 39663.76 (MB), peak = 41265.25 (MB)
+   Total wire length = 889396 um.
+   Total number of vias = 1401720.
+   detailed route: 34243 router violations, 0 antenna violations
+
+The router's summary counts 41,134 violations and its report file 34,243
+entries. The routed database is kept with them, so that fill, the GDS and
+sign-off's DRC run on it.
