@@ -189,5 +189,6 @@ a peak of 42.3 GB::
    detailed route: 34243 router violations, 0 antenna violations
 
 The router's summary counts 41,134 violations and its report file 34,243
-entries. The routed database is kept with them, so that fill, the GDS and
-sign-off's DRC run on it.
+entries. Its "0 antenna violations" means that no antenna check ran, since
+the technology gives no antenna rules. The routed database is kept with the
+violations, so that fill, the GDS and sign-off's DRC run on it.
