@@ -448,9 +448,10 @@ Clocks and modes
 configuration image, the SRAM access, the status and the core-unavailable level
 cross, by the schemes above. In the ``shift`` mode both clocks come from one
 100 MHz tester clock and ``scan_en`` is high. Full scan uses eight chains
-balanced within one flop. A lockup latch (``DLLx1``) sits where a chain passes
-from the ``hclk`` tree to the ``clk`` tree, and no chain ends on the first stage
-of a synchronizer.
+balanced within one flop. Within each chain's stripe the flops of one root branch
+are stitched together, and a lockup latch (``DLLx1``) sits wherever a chain
+passes to another clock or another root branch, because the branches drift
+apart at the fast corner. No chain ends on the first stage of a synchronizer.
 
 Stall, clock gating and regions
 -------------------------------

@@ -25,6 +25,20 @@ foreach clock [all_clocks] {
       -buffer_name [$bterm getName]_port_buffer -net_name [$bterm getName]_port
   }
 }
+
+# Give the root clock gates, those on a port buffer's net, the strongest
+# drive, because the synthesized ICGx2 took 73 ps with a 149 ps output slew
+# on the always-on branch at the slow corner.
+set root_gate [[ord::get_db] findMaster $::pimc(root_gate_cell)]
+set strengthened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set driver [pimc_driver [[$inst findITerm CLK] getNet]]
+  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $::pimc(clock_port_buffer)} continue
+  $inst swapMaster $root_gate
+  incr strengthened
+}
+puts "root clock gates made $::pimc(root_gate_cell): $strengthened"
 detailed_placement
 
 # take the SRAM clock pins off their nets

@@ -47,6 +47,7 @@ set ::pimc(clock_root_buffer) BUFx16f_ASAP7_75t_L
 # (CTS-0105), and then left every hclk register on the port buffer's net.
 # The port buffer is therefore a master outside the builder's list.
 set ::pimc(clock_port_buffer) BUFx12_ASAP7_75t_L
+set ::pimc(root_gate_cell) ICGx8DC_ASAP7_75t_L
 set ::pimc(clock_pad_buffer) BUFx4_ASAP7_75t_L
 
 # One pad buffer delays a group by about 30 ps at the slow corner. Balance the

@@ -37,6 +37,48 @@ proc pimc_clock_port {net} {
   return ""
 }
 
+# Name the root branch of a clock net: the clock gate nearest the port on
+# the way back, or the port itself where no gate lies between.
+proc pimc_root_branch {net} {
+  set branch ""
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        if {$branch eq ""} {
+          return [$bterm getName]
+        }
+        return $branch
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return $branch
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set branch [$inst getName]
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs $iterm
+        }
+      }
+      if {[llength $inputs] != 1} {
+        return $branch
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  return $branch
+}
+
 # instance name as the netlist spells it, without the database's escapes
 proc pimc_plain_name {inst} {
   return [string map {\\ ""} [$inst getName]]
@@ -91,18 +133,20 @@ proc pimc_stitch_chains {chain_file} {
   # sort the scan flops by clock domain
   set domains [dict create clk {} hclk {}]
   set roots [dict create]
+  set branches [dict create]
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     set clock_net [[$inst findITerm CLK] getNet]
     if {![dict exists $roots $clock_net]} {
       dict set roots $clock_net [pimc_clock_port $clock_net]
+      dict set branches $clock_net [pimc_root_branch $clock_net]
     }
     set port [dict get $roots $clock_net]
     if {![dict exists $domains $port]} {
       error "scan flop [$inst getName] is clocked from '$port', not clk or hclk"
     }
     lassign [pimc_centre $inst] x y
-    dict lappend domains $port [list $inst $x $y]
+    dict lappend domains $port [list $inst $x $y [dict get $branches $clock_net]]
   }
   set core_flops [dict get $domains clk]
   set fabric_flops [dict get $domains hclk]
@@ -131,7 +175,19 @@ proc pimc_stitch_chains {chain_file} {
     }
     set stripe [lrange $core_flops $next [expr {$next + $take - 1}]]
     incr next $take
-    lappend chains [concat [lmap item $head {lindex $item 0}] [lmap item [pimc_snake $stripe] {lindex $item 0}]]
+
+    # Snake each root branch of the stripe in turn, because the branches
+    # drift apart at the fast corner and every change of branch costs a
+    # lockup latch.
+    set groups [dict create]
+    foreach item $stripe {
+      dict lappend groups [lindex $item 3] $item
+    }
+    set members [lmap item $head {lindex $item 0}]
+    foreach branch [lsort [dict keys $groups]] {
+      lappend members {*}[lmap item [pimc_snake [dict get $groups $branch]] {lindex $item 0}]
+    }
+    lappend chains $members
   }
 
   # Move a synchronizer's first stage away from a chain's end, because the
@@ -153,7 +209,7 @@ proc pimc_stitch_chains {chain_file} {
     lappend ordered $members
   }
 
-  # stitch: scan_in, SI from the previous QN, a lockup latch from hclk to clk, scan_out
+  # stitch: scan_in, SI from the previous QN, a lockup latch at each change of clock or root branch, scan_out
   set lockup [$db findMaster $::pimc(lockup_cell)]
   set buffer [$db findMaster $::pimc(scan_out_buffer)]
   set out [open $chain_file w]
@@ -165,20 +221,25 @@ proc pimc_stitch_chains {chain_file} {
     set source [pimc_port_net $block "scan_in\[$chain\]"]
     set position 0
     set previous_domain ""
+    set previous_branch ""
     set inverting 0
+    set latches 0
     foreach inst $members {
-      set domain [dict get $roots [[$inst findITerm CLK] getNet]]
-      if {$previous_domain eq "hclk" && $domain eq "clk"} {
-        set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
+      set clock_net [[$inst findITerm CLK] getNet]
+      set domain [dict get $roots $clock_net]
+      set branch [dict get $branches $clock_net]
+      if {$previous_domain ne "" && ($domain ne $previous_domain || $branch ne $previous_branch)} {
+        set latch [odb::dbInst_create $block $lockup "scan_lockup_${chain}_$latches"]
         [$latch findITerm D] connect $source
         [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-        set latch_out [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+        set latch_out [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
         [$latch findITerm Q] connect $latch_out
         lassign [$previous getLocation] x y
         $latch setLocation $x $y
         $latch setPlacementStatus PLACED
-        puts $out "$chain $position [pimc_plain_name $latch] [$lockup getName] hclk"
+        puts $out "$chain $position [pimc_plain_name $latch] [$lockup getName] $previous_domain"
         incr position
+        incr latches
         set source $latch_out
       }
       [$inst findITerm SI] connect $source
@@ -188,6 +249,7 @@ proc pimc_stitch_chains {chain_file} {
       set source [pimc_output_net $block $inst QN]
       set previous $inst
       set previous_domain $domain
+      set previous_branch $branch
     }
 
     # drive scan_out from the last stage, reusing the port's buffer if it has one
@@ -216,7 +278,7 @@ proc pimc_stitch_chains {chain_file} {
       $drive setLocation $x $y
       $drive setPlacementStatus PLACED
     }
-    puts "scan chain $chain: [llength $members] flops, $inverting inverting stages, tail [$previous getName]"
+    puts "scan chain $chain: [llength $members] flops, $inverting inverting stages, $latches lockup latches, tail [$previous getName]"
   }
   close $out
 
