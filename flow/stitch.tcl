@@ -141,6 +141,12 @@ proc pimc_stitch_chains {chain_file} {
       dict set roots $clock_net [pimc_clock_port $clock_net]
       dict set branches $clock_net [pimc_root_branch $clock_net]
     }
+
+    # Take hclk as one branch: its gates all hang on the port buffer's net,
+    # and its tree spreads by under 10 ps at the fast corner.
+    if {[dict get $roots $clock_net] eq "hclk"} {
+      dict set branches $clock_net hclk
+    }
     set port [dict get $roots $clock_net]
     if {![dict exists $domains $port]} {
       error "scan flop [$inst getName] is clocked from '$port', not clk or hclk"
