@@ -151,6 +151,16 @@ at the fast corner.
      - 0 at global route before the setup repair (23.7% of the M2 to M7 resources)
      - not yet
      - not yet
+   * - r14
+     - 5572e3c (stitching, tree), from r13's power grid
+     - repair after the tree (trial)
+     - as r11
+     - -0.7 after placement, -21.3 after the tree
+     - -1.2 after the tree
+     - WNS -0.4 ps, TNS -0.4 ps at FF after the tree (10,749 instances added)
+     - not run
+     - not run
+     - 26,690 placed
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
@@ -183,6 +193,6 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-netlist.rst``,
 ``r04-booth-synthesis.rst``, ``r06-register-copies.rst`` (r05 and r06),
 ``r08-placement-met.rst``, ``r09-operand-registers.rst``, ``r10-first-clock-tree.rst``,
 ``r11-first-full-pass.rst``, ``r12-one-router-pass.rst``,
-``r13-clock-port-and-hold.rst``, and the
+``r13-clock-port-and-hold.rst``, ``r14-branch-lockups.rst``, and the
 mutant record ``m01-mutant-survivors.rst``. Run r07 (commit ``3d6d27e``) was stopped in global
 placement when r08 took its RTL with more fixes.
