@@ -143,14 +143,14 @@ at the fast corner.
      - as r11b
    * - r13
      - 706d812, from r11's placement
-     - global route with setup repair; detailed route, one pass (running)
+     - detailed route, one pass (41,134 violations), fill and GDS; sign-off run
      - as r11
-     - -33.8 after the tree, -97.9 at global route, -80.4 after its setup repair
-     - -1.2 after the tree, -27.1 at global route, -4.0 after its setup repair
-     - WNS -53.7 ps, TNS -7.3 ns at FF after the tree (13,175 instances added); -31.5 ps at global route, -40.8 ps after its setup repair
+     - -33.8 after the tree, -97.9 at global route, -80.4 after its setup repair, -75.6 routed
+     - -1.2 after the tree, -27.1 at global route, -4.0 after its setup repair, -3.0 routed
+     - WNS -53.7 ps, TNS -7.3 ns at FF after the tree (13,175 instances added); -31.5 ps at global route, -40.8 ps after its setup repair, -55.7 ps (TNS -11.4 ns) routed
      - 0 at global route before the setup repair (23.7% of the M2 to M7 resources)
-     - not yet
-     - not yet
+     - 41,134 after the router's one pass
+     - 28,307 after fill (57% of the core)
    * - r14
      - 5572e3c (stitching, tree), from r13's power grid
      - repair after the tree (trial)

@@ -192,3 +192,15 @@ The router's summary counts 41,134 violations and its report file 34,243
 entries. Its "0 antenna violations" means that no antenna check ran, since
 the technology gives no antenna rules. The routed database is kept with the
 violations, so that fill, the GDS and sign-off's DRC run on it.
+
+Fill, GDS and routed timing
+---------------------------
+
+The finish stage (12.6 minutes, 6.5 GB) placed 701,932 fillers, extracted
+the routed design and timed it at both corners, merged the GDS (219 MB) and
+drew ``doc/img/routed.png``::
+
+   setup at slow: WNS -75.6 ps, TNS -3037.7 ps
+   hold at fast: WNS -55.7 ps, TNS -11396.6 ps
+   Design area 28307 um^2 57% utilization.
+   GDS merged in 0.7 min

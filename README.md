@@ -9,29 +9,29 @@ two kernel blocks per branch that a background scanner finds strongest. It is
 one flat ASAP7 hard macro clocked at 1.0 GHz, with nine SRAMs.
 
 **Status: not signed off.** The RTL is frozen at commit `17e31aa` and passes
-every testbench run bit-exactly against the reference model. Run r11, the
-first full pass (`make signoff` from an empty build folder, on the frozen
-RTL), placed the design inside the frozen outline and met 1.0 GHz there with
-ideal clocks, then built the clock tree and routed globally with no
-overflow. After the tree, setup misses by 49.1 ps at the slow corner and hold
-by 82.5 ps at the fast corner, and the tree misses its insertion and skew
-targets. Detailed routing did not finish, so no GDS, routed timing, IR drop,
-DRC or LVS figure exists yet. The flow figures come from the runs named in
-the table, whose commits are in `runs/README.rst`.
+every testbench run bit-exactly against the reference model. Run r13 (flow
+commit `706d812`, from r11's placement) built the clock tree, repaired timing
+at both corners and routed globally with no overflow, then repaired setup on
+the global routes: setup misses by 80.4 ps at the slow corner and hold by
+40.8 ps at the fast corner, and the tree misses its insertion target.
+One pass of the detailed router left 41,134 violations, and fill, the GDS
+and the routed timing followed (setup -75.6 ps, hold -55.7 ps with
+extracted parasitics). SIGNOFF_STATUS The flow figures come from the runs named in the table, whose
+commits are in `runs/README.rst`.
 
-![Placed design, run r09](doc/img/placed.png)
+![Routed design, run r13](doc/img/routed.png)
 
-*Placed design of run r09: history SRAMs H0 to H3 in two columns around the
-centre channel, park SRAMs P0 to P3 in the corners, the score SRAM on the east
-band.*
+*Routed design of run r13 after one router pass, layers M2 to M7:
+history SRAMs H0 to H3 in two columns around the centre channel, park SRAMs
+P0 to P3 in the corners, the score SRAM on the east band.*
 
 ## Targets and results
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | WNS +0.1 ps, TNS 0 after placement (ideal clocks); -49.1 ps after the tree, -140.8 ps at global route (propagated clocks) | run r11 |
+| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | WNS +0.1 ps, TNS 0 after placement (ideal clocks, r11); -33.8 ps after the tree, -97.9 ps at global route, -80.4 ps (TNS -4.0 ns) after setup repair there (propagated clocks, r13) | runs r11 and r13 |
 | fabric clock | 250 MHz | WNS +1,178.9 ps after placement | run r11 |
-| hold at FF | no negative slack | WNS -82.5 ps, TNS -45.8 ns after the tree and 5,057 hold buffers; -114.9 ps at global route | run r11 |
+| hold at FF | no negative slack | WNS -53.7 ps, TNS -7.3 ns after the tree and its hold repair (13,175 instances added); -40.8 ps after setup repair on the global routes | run r13 |
 | sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | `signoff --only ...` at `f665956`, run test=workload |
 | receive-to-corrected latency | at most 6 cycles | 2 | same |
 | bit-exact output | every corrected sample equals the model | 16 of 16 bench items pass | same |
@@ -44,10 +44,10 @@ band.*
 | pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r11's tree database |
 | scan | eight chains balanced within one flop | 8 chains, 17,729 flops, every bit shifted through as expected | `make own-checks` on r11's tree database |
 | four-state reset | no control output unknown after reset | pass | `make own-checks` on r11's synthesized netlist |
-| clock tree | insertion at most 300 ps at SS, skew at most 80 ps | `clk` 435.6 to 583.3 ps at SS, skew 147.6 ps (SS) and 78.2 ps (FF); `hclk` skew 106.4 ps. Trial r11b (commit `92d2e0e`): `clk` 492.8 to 557.8 ps, skew 65.0 ps (SS) and 60.9 ps (FF), setup -19.3 ps | run r11 and trial r11b, tree stage reports |
+| clock tree | insertion at most 300 ps at SS, skew at most 80 ps | `clk` 521.2 to 590.7 ps at SS, skew 69.4 ps (SS) and 53.8 ps (FF); `hclk` 171.6 to 189.0 ps, skew 17.4 ps (SS) and 6.8 ps (FF) | run r13, tree stage report |
 | idle standard-cell power | at most 15% of full load | 24.2% (14.3 of 59.3 mW) on r11's tree database, placement parasitics | `scripts/idle_power.py` on r11's tree database |
-| routing on M2 to M7 | no overflow | 0 overflow at global route, 24.2% of resources, 1,114,072 um | run r11 |
-| routed setup and hold, IR drop, DRC, LVS, equivalence | see the specification | not measured yet: detailed routing unfinished (41,625 violations after its first pass) | run r11 |
+| routing on M2 to M7 | no overflow | 0 overflow at global route, 23.7% of resources, 1,088,192 um (r13, before its setup repair) | run r13 |
+| routed setup and hold, IR drop, DRC, LVS, equivalence | see the specification | setup WNS -75.6 ps (TNS -3.0 ns), hold WNS -55.7 ps (TNS -11.4 ns), from the finish stage's extraction; 41,134 router violations after one pass; sign-off's figures: SIGNOFF_ROW | run r13 |
 
 ## Using the repository
 
@@ -66,7 +66,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3.
 | `make own-checks` | the project's own checks of what the sign-off command does not measure: scan shift through every chain, SLVT share, pin edges, utilization, clock skew and insertion, and the reset simulation |
 | `make own-checks-selftest` | each own check on a bad input from `tests/cases`, which it must fail |
 | `make cts route final views` | clock tree (`4_1_tree.odb`), port registers and repair at both corners (`4_cts.odb`), global routing (`5_1_grt.odb`), detailed routing, fill and GDS, hand-off views (LEF, Liberty for each corner, netlist, SDC) |
-| `make signoff` | everything from the sources to the GDS and the views, then `signoff run signoff/pimc.toml`, the own checks and the idle power record; run r11 started it from an empty build folder and reached detailed routing |
+| `make signoff` | everything from the sources to the GDS and the views, then `signoff run signoff/pimc.toml`, the own checks and the idle power record; `ROUTE_PASSES=1` stops the detailed router after one pass |
 | `make idle-power` | standard-cell power with the carrier muted against the sustained workload, on a netlist from the latest database |
 
 Results go to `build/`, which you can make a link to a cache folder. Every
@@ -84,27 +84,28 @@ stage restarts when the content of its inputs changes.
 
 ## Open items
 
-- Routing: the detailed router's first pass on run r11 took 2 hours 17
-  minutes at eight threads and 41.8 GB, and left 41,625 violations. The run
-  was stopped in its second pass, so there is no GDS, no hand-off view and no
-  whole sign-off run yet. Routed timing, IR drop, DRC, LVS, equivalence and
-  power are not measured. The sign-off checks on the sources pass (lock,
-  design, bench, coverage, mutants, size); structure and crossings need the
-  final database.
-- Clock tree (run r11): insertion 583.3 ps against 300 ps at SS, skew
-  147.6 ps against 80 ps. The tree is deep (root gate, the builder's
-  latency-balancing buffers, up to ten levels below), and the port-register
-  step compared derated arrivals with an underated mean, so the groups that
-  it moved ended early. Commit `92d2e0e` fixes the mean, and on a copy of
-  r11's tree (trial r11b) `clk` skew fell to 65.0 ps, but insertion stayed
-  at 557.8 ps and `hclk` skew at 106.4 ps. Record r11 gives the paths and
-  the changes planned.
-- Hold at FF: -82.5 ps after the tree, mostly between scan-chain neighbours
-  on different root branches, which are balanced at the slow corner and
-  drift about 100 ps apart at the fast one.
-- Setup: -49.1 ps after the tree and -140.8 ps at global route, where no
-  timing repair runs. The worst path drives the park SRAMs' write data from
-  the selector's `host_access` register through a slow buffer chain.
+- Routing: run r13's single router pass left 41,134 violations, most of them
+  end-of-line and spacing faults on M2 and M3. The detailed router takes about two hours a pass
+  at eight threads and up to 41 GB, so each run so far has stopped after one
+  pass (`make ROUTE_PASSES=1`), and a routed design without violations has
+  not been reached. Records r12 and r13 give the figures.
+- `make signoff` has not yet run from an empty build folder to the GDS: r11
+  did so up to detailed routing, and r13 restarted from r11's placement.
+- Clock tree (run r13): `clk` insertion 590.7 ps against 300 ps at SS. The
+  tree has two levels of clock gates, and the builder balances the gated
+  branches with chains of up to eleven `BUFx16f` delay buffers. The root gates
+  are `ICGx2`, which take 73 ps with a 149 ps output slew at SS on the
+  always-on branch. `hclk` is within its targets since r13.
+- Hold at FF (run r13, global route): -40.8 ps. The worst misses are scan hops
+  between root branches (the selector's run branch reaches its registers at
+  310 ps at FF, the update unit's pipeline branch at 407 ps) and receive input
+  ports, whose budget counts from a reference register that arrives 75 ps
+  before them at FF. A lockup latch wherever a chain changes root branch is
+  the next change.
+- Setup (run r13, after repair on the global routes): -80.4 ps, TNS -4.0 ns.
+  The worst path runs from `rst_n` (500 ps budget) into the enable of the
+  sequencer's slot gate, whose clock arrives 230 ps before the mean; then the
+  sequencer's refill counter (-58.7 ps) and start copies.
 - Idle power: 24.2% of full load on r11's tree database against 15%. With
   the carrier muted the always-on branch still clocks 3,050 registers and its
   share of the tree (7.6 mW of clock power, 14.3 mW in all).
@@ -112,6 +113,8 @@ stage restarts when the content of its inputs changes.
   check allows 1.5 times the 100,000 cells of the limits, so it passes. The
   plan's estimate of 6,900 um2 of cells was low for the storage that the
   specification fixes.
+- CI: the last landing's run took 2,570 s against the aim of 20 minutes.
+  Synthesis alone takes 22 minutes of it.
 - Mutants: at `f665956` one survivor in the clock root (11) and four in
   control logic (92, 94, 97, 100). Numbers 11, 92 and 94 are analysed in run
   record r02, and 97 and 100 (the selector's restore scheduling and park
@@ -128,9 +131,10 @@ fixed:
 - The receive path's estimate-order assertion can fire before the first reset
   when registers start from random values (`+verilator+rand+reset`); sign-off
   runs the RTL bench without that option.
-- The AHB read path takes the held status words straight into `ahb_hrdata`
-  through the address multiplexer. It is bounded by `set_max_delay`, but the
-  crossing check of a full sign-off run has not judged it yet.
+- The AHB read path takes the held status words into `ahb_hrdata` in the
+  cycle that the synchronized acknowledge is believed. It is bounded by
+  `set_max_delay`, and sign-off's crossing check (on r13's global-route
+  netlist) accepts it as qualified data, which it checks by structure only.
 - The reset check runs on the synthesized netlist, because Icarus cannot
   compile the RTL.
 - The scan shift check compares the netlist with the chain file, with
