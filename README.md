@@ -16,7 +16,8 @@ the global routes: setup misses by 80.4 ps at the slow corner and hold by
 40.8 ps at the fast corner, and the tree misses its insertion target.
 One pass of the detailed router left 41,134 violations, and fill, the GDS
 and the routed timing followed (setup -75.6 ps, hold -55.7 ps with
-extracted parasitics). SIGNOFF_STATUS The flow figures come from the runs named in the table, whose
+extracted parasitics). A whole sign-off run on this GDS has started, and record r13 gives what it
+has reported. The flow figures come from the runs named in the table, whose
 commits are in `runs/README.rst`.
 
 ![Routed design, run r13](doc/img/routed.png)
@@ -47,7 +48,7 @@ P0 to P3 in the corners, the score SRAM on the east band.*
 | clock tree | insertion at most 300 ps at SS, skew at most 80 ps | `clk` 521.2 to 590.7 ps at SS, skew 69.4 ps (SS) and 53.8 ps (FF); `hclk` 171.6 to 189.0 ps, skew 17.4 ps (SS) and 6.8 ps (FF) | run r13, tree stage report |
 | idle standard-cell power | at most 15% of full load | 24.2% (14.3 of 59.3 mW) on r11's tree database, placement parasitics | `scripts/idle_power.py` on r11's tree database |
 | routing on M2 to M7 | no overflow | 0 overflow at global route, 23.7% of resources, 1,088,192 um (r13, before its setup repair) | run r13 |
-| routed setup and hold, IR drop, DRC, LVS, equivalence | see the specification | setup WNS -75.6 ps (TNS -3.0 ns), hold WNS -55.7 ps (TNS -11.4 ns), from the finish stage's extraction; 41,134 router violations after one pass; sign-off's figures: SIGNOFF_ROW | run r13 |
+| routed setup and hold, IR drop, DRC, LVS, equivalence | see the specification | setup WNS -75.6 ps (TNS -3.0 ns), hold WNS -55.7 ps (TNS -11.4 ns), from the finish stage's extraction; 41,134 router violations after one pass; sign-off's own figures are in record r13 | run r13 |
 
 ## Using the repository
 
