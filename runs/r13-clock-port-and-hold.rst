@@ -204,3 +204,46 @@ drew ``doc/img/routed.png``::
    hold at fast: WNS -55.7 ps, TNS -11396.6 ps
    Design area 28307 um^2 57% utilization.
    GDS merged in 0.7 min
+
+Sign-off and own checks
+-----------------------
+
+The hand-off views (abstract, netlist, constraints and Liberty at each
+corner, one session a corner) were written in 4 minutes. A whole run of
+``signoff run signoff/pimc.toml -j 10 --record`` started on the GDS at once.
+The checks that had reported when this record was written, in the order
+that they ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 84 s
+   PASS  design       14 of 14 items passed, 98 s
+   PASS  structure    7 of 7 items passed, 123 s
+   PASS  bench        16 of 16 items passed, 150 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed, 262 s
+   PASS  placement    4 of 4 items passed, 278 s
+   PASS  grid         7 of 7 items passed, 375 s
+   PASS  crossings    5 of 5 items passed, 474 s
+   PASS  equiv        6 of 6 items passed, 657 s
+
+The other checks (mutants, gatesim, rtl, macros, routing, power, ir, drc,
+lvs, the timing group, goals and record) were still running, so this run
+gives no verdict, and ``runs/signoff.csv`` was not written.
+
+The own checks beside it, on the final database with extracted parasitics::
+
+   clock_skew   verdict FAIL worst skew 145.6 ps (clk at slow, limit 80), insertion at SS hclk 200.9 ps, clk 610.0 ps (limit 300), failed at slow, typical, fast
+   pin_edges    verdict PASS 0 of 483 ports off their edge, layer or span
+   slvt_share   verdict PASS SLVT 5.54% of 138018 standard cells (limit 32%, fill, decap and taps excluded)
+   utilization  verdict PASS 52.00% at the first floorplan (target 52 +/- 0.5), 56.28% final
+   xcheck       verdict PASS four-state reset simulation
+
+``clk`` skew is 104.0 ps at the typical corner and 83.4 ps at the fast one.
+The earliest register is ``u_seq.cfg_index[19]`` (464.4 ps at SS), the
+latest ``u_update.u_tap.g_block[1].total[0]`` (610.0 ps).
+
+The idle-to-full-load power record (``make idle-power``, 1,216 s)::
+
+   full load     +test=workload, 13073 to 41873 ns, 50.383 mW (sequential 18.431, combinational 19.412, clock 12.541)
+   idle          +test=idle, carrier muted, 13201 to 21393 ns, 11.195 mW (sequential 4.939, combinational 1.221, clock 5.036), activity from SAIF of the gate-level run
+   ratio         22.2 % (at most 15 %)

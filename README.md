@@ -38,15 +38,15 @@ P0 to P3 in the corners, the score SRAM on the east band.*
 | bit-exact output | every corrected sample equals the model | 16 of 16 bench items pass | same |
 | coverage | 90% of lines and branches | 98.4% of lines, 95.5% of branches | same |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% | same |
-| size | about 50,000 placed cells, at most 1.5 times the planned 100,000 at synthesis | 117,659 cells after synthesis (size check passes), 121,708 placed, 144,802 after the tree, one scanner lane | run r11; `signoff --only size` at `f665956` |
+| size | about 50,000 placed cells, at most 1.5 times the planned 100,000 at synthesis | 117,659 cells after synthesis (size check passes), 121,708 placed, 138,018 on r13's final database (fill and taps excluded), one scanner lane | run r11; `signoff --only size` at `f665956` |
 | outline | 3:2 at 52% starting utilization, frozen at RTL freeze | 52.00% in a 273.942 x 182.520 um core; die 276.102 x 184.680 um (50,990.5 um2) | run r11 |
-| SLVT share | at most 32% of cells | 2.25% of 144,802 standard cells after the tree | `make own-checks` on r11's tree database |
+| SLVT share | at most 32% of cells | 5.54% of 138,018 standard cells on the final database | `make own-checks` on r13's final database |
 | pin edges, SRAM placement, halos, chains, frozen outline | as planned | 45 of 45 items pass | `make check-floorplan` on r11's placement |
-| pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r11's tree database |
+| pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r13's final database |
 | scan | eight chains balanced within one flop | 8 chains, 17,729 flops, every bit shifted through as expected | `make own-checks` on r11's tree database |
-| four-state reset | no control output unknown after reset | pass | `make own-checks` on r11's synthesized netlist |
-| clock tree | insertion at most 300 ps at SS, skew at most 80 ps | `clk` 521.2 to 590.7 ps at SS, skew 69.4 ps (SS) and 53.8 ps (FF); `hclk` 171.6 to 189.0 ps, skew 17.4 ps (SS) and 6.8 ps (FF) | run r13, tree stage report |
-| idle standard-cell power | at most 15% of full load | 24.2% (14.3 of 59.3 mW) on r11's tree database, placement parasitics | `scripts/idle_power.py` on r11's tree database |
+| four-state reset | no control output unknown after reset | pass | `make own-checks` on the synthesized netlist |
+| clock tree | insertion at most 300 ps at SS, skew at most 80 ps | `clk` 521.2 to 590.7 ps at SS, skew 69.4 ps (SS) and 53.8 ps (FF) in the tree stage's estimate; on the routed design with extracted parasitics and derates, skew 145.6 ps (SS), 104.0 ps (typical), 83.4 ps (FF), insertion 610.0 ps; `hclk` skew 18.1 ps, insertion 200.9 ps | run r13, tree stage report and `make own-checks` |
+| idle standard-cell power | at most 15% of full load | 22.2% (11.2 of 50.4 mW) on r13's final database, extracted parasitics, typical corner | `make idle-power` on r13's final database |
 | routing on M2 to M7 | no overflow | 0 overflow at global route, 23.7% of resources, 1,088,192 um (r13, before its setup repair) | run r13 |
 | routed setup and hold, IR drop, DRC, LVS, equivalence | see the specification | setup WNS -75.6 ps (TNS -3.0 ns), hold WNS -55.7 ps (TNS -11.4 ns), from the finish stage's extraction; 41,134 router violations after one pass; sign-off's own figures are in record r13 | run r13 |
 
