@@ -38,7 +38,7 @@ P0 to P3 in the corners, the score SRAM on the east band.*
 | bit-exact output | every corrected sample equals the model | 16 of 16 bench items pass | same |
 | coverage | 90% of lines and branches | 98.4% of lines, 95.5% of branches | same |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% | same |
-| size | about 50,000 placed cells, at most 1.5 times the planned 100,000 at synthesis | 117,659 cells after synthesis (size check passes), 121,708 placed, 138,018 on r13's final database (fill and taps excluded), one scanner lane | run r11; `signoff --only size` at `f665956` |
+| size | about 50,000 placed cells, at most 1.5 times the planned 100,000 at synthesis | 117,659 cells after synthesis (size check passes), 121,708 placed, 138,018 on r13's final database (fill and taps excluded), one scanner lane | runs r11 and r13; `signoff --only size` at `f665956` |
 | outline | 3:2 at 52% starting utilization, frozen at RTL freeze | 52.00% in a 273.942 x 182.520 um core; die 276.102 x 184.680 um (50,990.5 um2) | run r11 |
 | SLVT share | at most 32% of cells | 5.54% of 138,018 standard cells on the final database | `make own-checks` on r13's final database |
 | pin edges, SRAM placement, halos, chains, frozen outline | as planned | 45 of 45 items pass | `make check-floorplan` on r11's placement |
@@ -97,12 +97,15 @@ stage restarts when the content of its inputs changes.
   branches with chains of up to eleven `BUFx16f` delay buffers. The root gates
   are `ICGx2`, which take 73 ps with a 149 ps output slew at SS on the
   always-on branch. `hclk` is within its targets since r13.
-- Hold at FF (run r13, global route): -40.8 ps. The worst misses are scan hops
-  between root branches (the selector's run branch reaches its registers at
-  310 ps at FF, the update unit's pipeline branch at 407 ps) and receive input
-  ports, whose budget counts from a reference register that arrives 75 ps
-  before them at FF. A lockup latch wherever a chain changes root branch is
-  the next change.
+- Hold at FF: -55.7 ps (TNS -11.4 ns) on r13's routed design. The worst
+  misses at global route were scan hops between root branches (the
+  selector's run branch reaches its registers at 310 ps at FF, the update
+  unit's pipeline branch at 407 ps) and receive input ports, whose budget
+  counts from a reference register that arrives earlier at FF. Trial r14
+  (commit `5572e3c`) stitches each root branch in turn with a lockup latch
+  between branches and gives the root gates `ICGx8DC`: hold after the tree
+  fell to -0.4 ps with 10,749 repair instances (13,175 in r13), but `clk`
+  skew rose to 133.3 ps at SS. It has not been routed.
 - Setup (run r13, after repair on the global routes): -80.4 ps, TNS -4.0 ns.
   The worst path runs from `rst_n` (500 ps budget) into the enable of the
   sequencer's slot gate, whose clock arrives 230 ps before the mean; then the
