@@ -106,7 +106,8 @@ stage restarts when the content of its inputs changes.
   between branches and gives the root gates `ICGx8DC`: hold after the tree
   fell to -0.4 ps with 10,749 repair instances (13,175 in r13), but `clk`
   skew rose to 133.3 ps at SS. It has not been routed.
-- Setup (run r13, after repair on the global routes): -80.4 ps, TNS -4.0 ns.
+- Setup: -75.6 ps (TNS -3.0 ns) on r13's routed design, -80.4 ps after the
+  repair on the global routes.
   The worst path runs from `rst_n` (500 ps budget) into the enable of the
   sequencer's slot gate, whose clock arrives 230 ps before the mean; then the
   sequencer's refill counter (-58.7 ps) and start copies.
