@@ -225,10 +225,14 @@ that they ended::
    PASS  grid         7 of 7 items passed, 375 s
    PASS  crossings    5 of 5 items passed, 474 s
    PASS  equiv        6 of 6 items passed, 657 s
+   PASS  gatesim      24 of 24 items passed, 1464 s
+   FAIL  lvs          6 of 7 items passed, 1581 s
+           fail shorts: 2244 shorts: VDD to VSS to _000014_ to _000035_, _002482_ to clknet_0_g_scan[0].u_scan_lane.clk_shift to rx_ready[0]12907, ...
 
-The other checks (mutants, gatesim, rtl, macros, routing, power, ir, drc,
-lvs, the timing group, goals and record) were still running, so this run
-gives no verdict, and ``runs/signoff.csv`` was not written.
+The shorts are the router's: one pass left 4,883 shorts in its own count.
+The other checks (mutants, rtl, macros, routing, power, ir, drc, the timing
+group, goals and record) were still running, so this run gives no verdict,
+and ``runs/signoff.csv`` was not written.
 
 The own checks beside it, on the final database with extracted parasitics::
 
@@ -237,6 +241,7 @@ The own checks beside it, on the final database with extracted parasitics::
    slvt_share   verdict PASS SLVT 5.54% of 138018 standard cells (limit 32%, fill, decap and taps excluded)
    utilization  verdict PASS 52.00% at the first floorplan (target 52 +/- 0.5), 56.28% final
    xcheck       verdict PASS four-state reset simulation
+   scan_shift   verdict PASS 8 chains, 17729 flops, 8932 cycles, every scan_out bit and stage state as expected
 
 ``clk`` skew is 104.0 ps at the typical corner and 83.4 ps at the fast one.
 The earliest register is ``u_seq.cfg_index[19]`` (464.4 ps at SS), the
