@@ -229,7 +229,7 @@ that they ended::
    FAIL  lvs          6 of 7 items passed, 1581 s
            fail shorts: 2244 shorts: VDD to VSS to _000014_ to _000035_, _002482_ to clknet_0_g_scan[0].u_scan_lane.clk_shift to rx_ready[0]12907, ...
 
-The shorts are the router's: one pass left 4,883 shorts in its own count.
+The shorts are the router's: one pass left 5,902 shorts in its own count.
 The other checks (mutants, rtl, macros, routing, power, ir, drc, the timing
 group, goals and record) were still running, so this run gives no verdict,
 and ``runs/signoff.csv`` was not written.
