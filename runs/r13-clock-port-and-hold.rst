@@ -229,10 +229,34 @@ that they ended::
    FAIL  lvs          6 of 7 items passed, 1581 s
            fail shorts: 2244 shorts: VDD to VSS to _000014_ to _000035_, _002482_ to clknet_0_g_scan[0].u_scan_lane.clk_shift to rx_ready[0]12907, ...
 
+   PASS  mutants      2 of 2 items passed, 1733 s
+   PASS  power        4 of 4 items passed, 2153 s
+   PASS  macros       11 of 11 items passed, 2195 s
+   PASS  parasitics   3 of 3 items passed, 2208 s
+   FAIL  electrical   6 of 13 items passed, 2214 s
+           fail slew/func/SS: 17930 pins over; worst u_datapath.u_kgen.sample[88]$_DFF_P_/SE 895.4 ns (at most 0.32), ...
+           fail port_buffers: 53 ports meet logic with no buffer or pad between: ahb_haddr[0], ahb_haddr[10], ahb_haddr[11], ahb_haddr[1], ahb_haddr[2] and 48 more
+   FAIL  slack        29 of 36 items passed, 2214 s
+           fail setup/func/SS: -0.075596 ns (at least 0), u_seq.phase[0]$_SDFF_PP0_/QN to u_datapath.u_coef.read_coef[46]$_SDFF_PN0_/D; 190 of 37020 endpoints miss, by 3.037 ns in all
+           fail hold/func/FF: -0.05588 ns (at least 0), rx_i[35] to u_rx.g_branch[2].in_rx[3]$_DFF_P_/D; 1076 of 37016 endpoints miss, by 11.42 ns in all
+           fail hold/shift/SS: -0.34447 ns (at least 0), u_ahb.image[6]$_DFF_P_/QN to u_cfg.cfg_next[6]$_SDFFE_PN1P_/D; 470 of 37020 endpoints miss, by 54.14 ns in all
+   PASS  corners      11 of 11 items passed, 2214 s
+
 The shorts are the router's: one pass left 5,902 shorts in its own count.
-The other checks (mutants, rtl, macros, routing, power, ir, drc, the timing
-group, goals and record) were still running, so this run gives no verdict,
-and ``runs/signoff.csv`` was not written.
+
+Three faults of the flow show here for the first time. The scan enable
+reaches its 17,729 flops with no buffer tree, because the functional SDC
+holds it by case analysis and the repair then leaves the net alone. 53 ports
+have no buffer of their own. In the shift mode both clocks come from the
+tester clock, so the hclk-to-clk image paths become hold checks against the
+500 ps of ``clk`` tree, and miss by up to 344 ps. Routed setup (-75.6 ps)
+and func hold (-55.9 ps at FF) agree with the finish stage's own figures
+(-75.6 ps and -55.7 ps).
+
+The other checks (rtl, routing, ir, drc, clocks, sdc, constrained,
+exceptions, goals and record) were still running when this record was
+written, so this run gives no verdict, and ``runs/signoff.csv`` was not
+written.
 
 The own checks beside it, on the final database with extracted parasitics::
 
