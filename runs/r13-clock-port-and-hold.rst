@@ -241,8 +241,14 @@ that they ended::
            fail hold/func/FF: -0.05588 ns (at least 0), rx_i[35] to u_rx.g_branch[2].in_rx[3]$_DFF_P_/D; 1076 of 37016 endpoints miss, by 11.42 ns in all
            fail hold/shift/SS: -0.34447 ns (at least 0), u_ahb.image[6]$_DFF_P_/QN to u_cfg.cfg_next[6]$_SDFFE_PN1P_/D; 470 of 37020 endpoints miss, by 54.14 ns in all
    PASS  corners      11 of 11 items passed, 2214 s
+   FAIL  drc          3 of 15 items passed, 2279 s
+           fail rule/M4.S.2: 224 of 'Min. horizontal spacing between M4 : 40nm' at (159.62, 108.11) in pimc, ...; stock blocks have none
+           fail rule/M4.AUX.3: 161 of 'M4 may not bend' at (158.12, 107.18) in pimc, ...; stock blocks have none
+           fail rule/V6.S.1-2-3: 5 of 'Min. spacing between V6 : 45nm' at (163.50, 111.76) in pimc, ...; stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
 
-The shorts are the router's: one pass left 5,902 shorts in its own count.
+The DRC deck failed 12 rule classes, with 728 markers in all, most of them
+in the centre channel, far fewer than the router counts. The V6 markers lie
+in the grid's M6-to-M7 via arrays. The shorts are the router's: one pass left 5,902 shorts in its own count.
 
 Three faults of the flow show here for the first time. The scan enable
 reaches its 17,729 flops with no buffer tree, because the functional SDC
@@ -253,8 +259,8 @@ tester clock, so the hclk-to-clk image paths become hold checks against the
 and func hold (-55.9 ps at FF) agree with the finish stage's own figures
 (-75.6 ps and -55.7 ps).
 
-The other checks (rtl, routing, ir, drc, clocks, sdc, constrained,
-exceptions, goals and record) were still running when this record was
+The other checks (rtl, routing, ir, clocks, sdc, constrained, exceptions,
+goals and record) were still running when this record was
 written, so this run gives no verdict, and ``runs/signoff.csv`` was not
 written.
 

@@ -19,7 +19,7 @@ and the routed timing followed (setup -75.6 ps, hold -55.7 ps with
 extracted parasitics). A whole sign-off run on this GDS has not ended. Of its checks
 that reported, lock, size, design, structure, bench, coverage, mutants,
 gatesim, equiv, crossings, placement, grid, macros, power, parasitics and
-corners pass, and LVS (2,244 shorts), electrical and slack fail; record r13
+corners pass, and DRC (12 rule classes), LVS (2,244 shorts), electrical and slack fail; record r13
 lists them. The flow figures come from the runs named in the table, whose
 commits are in `runs/README.rst`.
 
@@ -51,7 +51,7 @@ P0 to P3 in the corners, the score SRAM on the east band.*
 | clock tree | insertion at most 300 ps at SS, skew at most 80 ps | `clk` 521.2 to 590.7 ps at SS, skew 69.4 ps (SS) and 53.8 ps (FF) in the tree stage's estimate; on the routed design with extracted parasitics and derates, skew 145.6 ps (SS), 104.0 ps (typical), 83.4 ps (FF), insertion 610.0 ps; `hclk` skew 18.1 ps, insertion 200.9 ps | run r13, tree stage report and `make own-checks` |
 | idle standard-cell power | at most 15% of full load | 22.2% (11.2 of 50.4 mW) on r13's final database, extracted parasitics, typical corner | `make idle-power` on r13's final database |
 | routing on M2 to M7 | no overflow | 0 overflow at global route, 23.7% of resources, 1,088,192 um (r13, before its setup repair) | run r13 |
-| routed setup and hold, IR drop, DRC, LVS, equivalence | see the specification | setup WNS -75.6 ps (TNS -3.0 ns), hold WNS -55.7 ps (TNS -11.4 ns), from the finish stage's extraction; 41,134 router violations after one pass; sign-off: equivalence passes, LVS finds 2,244 shorts, DRC and IR drop had not reported | run r13 |
+| routed setup and hold, IR drop, DRC, LVS, equivalence | see the specification | setup WNS -75.6 ps (TNS -3.0 ns), hold WNS -55.7 ps (TNS -11.4 ns), from the finish stage's extraction; 41,134 router violations after one pass; sign-off: equivalence passes, LVS finds 2,244 shorts, DRC 12 rule classes beyond a stock block's, IR drop had not reported | run r13 |
 
 ## Using the repository
 
@@ -97,7 +97,7 @@ stage restarts when the content of its inputs changes.
   flops with no buffer tree (the functional SDC holds it by case analysis,
   so repair leaves the net alone), 53 ports have no buffer of their own, and
   in the shift mode the hclk-to-clk image paths miss hold by up to 344 ps,
-  because one tester clock drives both trees. DRC, IR drop, routing, the
+  because one tester clock drives both trees. IR drop, routing, the
   clocks, sdc, constrained and exceptions checks, and the record, had not
   reported when the run was stopped.
 - `make signoff` has not yet run from an empty build folder to the GDS: r11
