@@ -246,9 +246,10 @@ that they ended::
            fail rule/M4.AUX.3: 161 of 'M4 may not bend' at (158.12, 107.18) in pimc, ...; stock blocks have none
            fail rule/V6.S.1-2-3: 5 of 'Min. spacing between V6 : 45nm' at (163.50, 111.76) in pimc, ...; stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
 
-The DRC deck failed 12 rule classes, with 722 markers in all; the markers listed first lie
-between x 158 and 196 um, and there are far fewer than the router counts. The V6 markers lie
-in the grid's M6-to-M7 via arrays. The shorts are the router's: one pass left 5,902 shorts in its own count.
+The DRC deck failed 12 rule classes, with 722 markers in all; the markers
+listed first lie between x 158 and 196 um, and there are far fewer than the
+router counts. The V6 markers lie in the grid's M6-to-M7 via arrays. The
+shorts are the router's: one pass left 5,902 shorts in its own count.
 
 Three faults of the flow show here for the first time. The scan enable
 reaches its 17,729 flops with no buffer tree, because the functional SDC
