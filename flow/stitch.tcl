@@ -1,11 +1,14 @@
 # Kamet-PIMC scan chain stitching
 
-# Trace a clock pin back through buffers, inverters and clock gates to its port.
-proc pimc_clock_port {net} {
+# Trace a clock net back through buffers, inverters and clock gates to its
+# port. Returns the port and the clock gate nearest it, each empty where
+# there is none.
+proc pimc_clock_source {net} {
+  set gate ""
   for {set depth 0} {$depth < 16} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
+        return [list [$bterm getName] $gate]
       }
     }
     set driver ""
@@ -15,53 +18,11 @@ proc pimc_clock_port {net} {
       }
     }
     if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } else {
-      set inputs {}
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend inputs $iterm
-        }
-      }
-      if {[llength $inputs] != 1} {
-        return ""
-      }
-      set net [[lindex $inputs 0] getNet]
-    }
-  }
-  return ""
-}
-
-# Name the root branch of a clock net: the clock gate nearest the port on
-# the way back, or the port itself where no gate lies between.
-proc pimc_root_branch {net} {
-  set branch ""
-  for {set depth 0} {$depth < 16} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        if {$branch eq ""} {
-          return [$bterm getName]
-        }
-        return $branch
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return $branch
+      return [list "" $gate]
     }
     set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      set branch [$inst getName]
+      set gate [$inst getName]
       set net [[$inst findITerm CLK] getNet]
     } else {
       set inputs {}
@@ -71,12 +32,12 @@ proc pimc_root_branch {net} {
         }
       }
       if {[llength $inputs] != 1} {
-        return $branch
+        return [list "" $gate]
       }
       set net [[lindex $inputs 0] getNet]
     }
   }
-  return $branch
+  return [list "" $gate]
 }
 
 # instance name as the netlist spells it, without the database's escapes
@@ -138,14 +99,17 @@ proc pimc_stitch_chains {chain_file} {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     set clock_net [[$inst findITerm CLK] getNet]
     if {![dict exists $roots $clock_net]} {
-      dict set roots $clock_net [pimc_clock_port $clock_net]
-      dict set branches $clock_net [pimc_root_branch $clock_net]
-    }
+      lassign [pimc_clock_source $clock_net] port gate
+      dict set roots $clock_net $port
 
-    # Take hclk as one branch: its gates all hang on the port buffer's net,
-    # and its tree spreads by under 10 ps at the fast corner.
-    if {[dict get $roots $clock_net] eq "hclk"} {
-      dict set branches $clock_net hclk
+      # The root branch is the gate nearest the port, or the port itself.
+      # Take hclk as one branch: its gates all hang on the port buffer's
+      # net, and its tree spreads by under 10 ps at the fast corner.
+      if {$gate eq "" || $port eq "hclk"} {
+        dict set branches $clock_net $port
+      } else {
+        dict set branches $clock_net $gate
+      }
     }
     set port [dict get $roots $clock_net]
     if {![dict exists $domains $port]} {

@@ -17,7 +17,7 @@ model = ["rtl/sram/fakeram_256x64.sv"]
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "the lockup latch where a scan chain passes from hclk flops to clk flops"
+reason = "lockup latches where a scan chain passes to another clock or another root branch"
 
 [[allow]]
 what = "unread_input"
