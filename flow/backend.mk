@@ -36,8 +36,11 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.md5
 	$(TIMED) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
 
+# The detailed router's memory grows with its threads: 42 GB at eight.
+ROUTE_CORES ?= $(NUM_CORES)
+
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.md5
-	$(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log; test $${PIPESTATUS[0]} -eq 0
+	$(TIMED) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log; test $${PIPESTATUS[0]} -eq 0
 
 # fill, final database, netlist, GDS and picture
 final: $(RESULTS)/6_final.gds

@@ -104,10 +104,24 @@ proc pimc_check_constraints {} {
   puts "constraints: every endpoint constrained, every register clocked"
 }
 
+# Read the functional SDC with two changes for the flow. scan_en is left
+# free, because repair skips a net under case analysis and the enable then
+# reaches 17,000 scan flops unbuffered. Both sign-off modes hold it constant,
+# so here it arrives half a period after the mean clock, which leaves its tree
+# clear of both setup and hold. Hold is kept on the paths from hclk to clk,
+# because in scan shift one tester clock drives both trees and those paths
+# are then timed as synchronous.
+proc pimc_read_flow_sdc {} {
+  pimc_read_sdc $::pimc(sdc)
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] 500 [get_ports scan_en]
+  unset_path_exceptions -hold -from [get_clocks hclk] -to [get_clocks clk]
+}
+
 proc pimc_load {db} {
   pimc_read_libs
   read_db $::pimc(results)/$db
-  pimc_read_sdc $::pimc(sdc)
+  pimc_read_flow_sdc
   pimc_set_rc
   set_opt_config -sizing_leakage_limit $::pimc(sizing_leakage_limit)
 }

@@ -158,7 +158,7 @@ puts [format "port registers moved in %d groups and delayed with %d buffers in %
 # Read the constraints again with the tree built, so that the port budgets
 # count from the registers' mean arrival.
 set ::clock_tree_built 1
-pimc_read_sdc $::pimc(sdc)
+pimc_read_flow_sdc
 estimate_parasitics -placement
 
 # repair setup at the slow corner and hold at the fast one

@@ -11,6 +11,7 @@ set_dont_use [get_lib_cells $::env(DONT_USE)]
 # repair and legalize
 set step [clock seconds]
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 estimate_parasitics -placement
