@@ -161,6 +161,16 @@ at the fast corner.
      - not run
      - not run
      - 26,690 placed
+   * - r16
+     - 92d2e0e with SLVT clock cells, on r14's placement
+     - clock tree (trial)
+     - as r11
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not run
+     - as r14
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
@@ -193,6 +203,7 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-netlist.rst``,
 ``r04-booth-synthesis.rst``, ``r06-register-copies.rst`` (r05 and r06),
 ``r08-placement-met.rst``, ``r09-operand-registers.rst``, ``r10-first-clock-tree.rst``,
 ``r11-first-full-pass.rst``, ``r12-one-router-pass.rst``,
-``r13-clock-port-and-hold.rst``, ``r14-branch-lockups.rst``, and the
+``r13-clock-port-and-hold.rst``, ``r14-branch-lockups.rst``,
+``r16-slvt-tree.rst``, and the
 mutant record ``m01-mutant-survivors.rst``. Run r07 (commit ``3d6d27e``) was stopped in global
 placement when r08 took its RTL with more fixes.
