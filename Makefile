@@ -7,6 +7,9 @@ NUM_CORES ?= 4
 
 # detailed-router passes; empty for the limit in flow/settings.tcl
 ROUTE_PASSES ?=
+
+# 1 to repair setup on the global routes (about 50 minutes)
+GRT_SETUP_REPAIR ?=
 WORK_HOME ?= $(CURDIR)/build/flow
 
 include flow/config.mk
@@ -23,7 +26,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) TMPDIR=/tmp \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-export FLOW_HOME PLATFORM_DIR NUM_CORES PIMC_ROOT DONT_USE ROUTE_PASSES
+export FLOW_HOME PLATFORM_DIR NUM_CORES PIMC_ROOT DONT_USE ROUTE_PASSES GRT_SETUP_REPAIR
 export RESULTS_DIR = $(RESULTS)
 export LOG_DIR = $(LOGS)
 export REPORTS_DIR = $(REPORTS)

@@ -43,19 +43,25 @@ proc pimc_route_timing {report label} {
 pimc_route_timing $report "global route"
 
 # Repair setup on the global routes, where long nets that placement
-# estimated as short ones now miss, and route the changed nets again.
-set step [clock seconds]
-repair_timing -setup -repair_tns $::pimc(cts_repair_tns) -skip_last_gasp
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::pimc(reports)/5_route_congestion_repair.rpt
-estimate_parasitics -global_routing
-puts "setup repair on the global routes done in [pimc_elapsed $step]"
+# estimated as short ones now miss, and route the changed nets again. It
+# runs only when asked for (GRT_SETUP_REPAIR=1), because it takes about 50
+# minutes at this size.
+if {[info exists ::env(GRT_SETUP_REPAIR)] && $::env(GRT_SETUP_REPAIR) eq "1"} {
+  set step [clock seconds]
+  repair_timing -setup -repair_tns $::pimc(cts_repair_tns) -skip_last_gasp
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::pimc(reports)/5_route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  puts "setup repair on the global routes done in [pimc_elapsed $step]"
 
-# tie the supply pins of the cells that the repair added
-global_connect
-pimc_check_supplies
-pimc_route_timing $report "after setup repair"
+  # tie the supply pins of the cells that the repair added
+  global_connect
+  pimc_check_supplies
+  pimc_route_timing $report "after setup repair"
+} else {
+  puts "setup repair on the global routes skipped (GRT_SETUP_REPAIR is not 1)"
+}
 
 # Check and repair antennas only where the technology gives rules. ASAP7's
 # gives none, and the check on the global routes then spent over half an

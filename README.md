@@ -70,7 +70,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3.
 | `make own-checks` | the project's own checks of what the sign-off command does not measure: scan shift through every chain, SLVT share, pin edges, utilization, clock skew and insertion, and the reset simulation |
 | `make own-checks-selftest` | each own check on a bad input from `tests/cases`, which it must fail |
 | `make cts route final views` | clock tree (`4_1_tree.odb`), port registers and repair at both corners (`4_cts.odb`), global routing (`5_1_grt.odb`), detailed routing, fill and GDS, hand-off views (LEF, Liberty for each corner, netlist, SDC) |
-| `make signoff` | everything from the sources to the GDS and the views, then `signoff run signoff/pimc.toml`, the own checks and the idle power record; `ROUTE_PASSES=1` stops the detailed router after one pass |
+| `make signoff` | everything from the sources to the GDS and the views, then `signoff run signoff/pimc.toml`, the own checks and the idle power record; `ROUTE_PASSES=1` stops the detailed router after one pass, `GRT_SETUP_REPAIR=1` repairs setup on the global routes (about 50 minutes), `ROUTE_CORES` sets the detailed router's threads |
 | `make idle-power` | standard-cell power with the carrier muted against the sustained workload, on a netlist from the latest database |
 
 Results go to `build/`, which you can make a link to a cache folder. Every
