@@ -10,6 +10,9 @@ ROUTE_PASSES ?=
 
 # 1 to repair setup on the global routes (about 50 minutes)
 GRT_SETUP_REPAIR ?=
+
+# 0 for global placement without timing, as in continuous integration
+PLACE_TIMING ?=
 WORK_HOME ?= $(CURDIR)/build/flow
 
 include flow/config.mk
@@ -26,7 +29,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) TMPDIR=/tmp \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-export FLOW_HOME PLATFORM_DIR NUM_CORES PIMC_ROOT DONT_USE ROUTE_PASSES GRT_SETUP_REPAIR
+export FLOW_HOME PLATFORM_DIR NUM_CORES PIMC_ROOT DONT_USE ROUTE_PASSES GRT_SETUP_REPAIR PLACE_TIMING
 export RESULTS_DIR = $(RESULTS)
 export LOG_DIR = $(LOGS)
 export REPORTS_DIR = $(REPORTS)
@@ -39,11 +42,12 @@ STAGE_TCL = flow/common.tcl flow/settings.tcl
 all: place check-floorplan
 
 # Stages restart when the content of their inputs changes, not their dates:
-# each stamp is rewritten only when the hashes of its inputs differ.
+# each stamp is rewritten only when the hashes of its inputs, or the make
+# settings that the stage reads, differ.
 STAMPS = $(WORK_HOME)/stamps
 define stamp
 	@mkdir -p $(STAMPS)
-	@md5sum $(1) > $@.new
+	@{ md5sum $(1); echo "settings: $(2)"; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
@@ -56,7 +60,7 @@ $(STAMPS)/scan.md5: FORCE
 $(STAMPS)/pdn.md5: FORCE
 	$(call stamp,flow/pdn.tcl $(STAGE_TCL))
 $(STAMPS)/global.md5: FORCE
-	$(call stamp,flow/global_place.tcl flow/stitch.tcl $(STAGE_TCL) constraints/func/pimc.sdc)
+	$(call stamp,flow/global_place.tcl flow/stitch.tcl $(STAGE_TCL) constraints/func/pimc.sdc,PLACE_TIMING=$(PLACE_TIMING))
 $(STAMPS)/place.md5: FORCE
 	$(call stamp,flow/place.tcl flow/image.tcl $(STAGE_TCL) constraints/func/pimc.sdc)
 
@@ -138,6 +142,7 @@ xcheck-selftest:
 ci-signoff:
 	signoff run signoff/pimc.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
+ci-flow: export PLACE_TIMING = 0
 ci-flow: $(RESULTS)/3_1_global.odb
 	CHECK_PLACE_DB=$(RESULTS)/3_1_global.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan_global.txt; test $${PIPESTATUS[0]} -eq 0
 	signoff run signoff/pimc.toml --early $(RESULTS)/3_1_global.odb

@@ -13,9 +13,9 @@ $(STAMPS)/tree.md5: FORCE
 $(STAMPS)/cts.md5: FORCE
 	$(call stamp,flow/cts_repair.tcl flow/clock.tcl $(STAGE_TCL) constraints/func/pimc.sdc)
 $(STAMPS)/grt.md5: FORCE
-	$(call stamp,flow/global_route.tcl $(STAGE_TCL) constraints/func/pimc.sdc)
+	$(call stamp,flow/global_route.tcl $(STAGE_TCL) constraints/func/pimc.sdc,GRT_SETUP_REPAIR=$(GRT_SETUP_REPAIR))
 $(STAMPS)/route.md5: FORCE
-	$(call stamp,flow/route.tcl $(STAGE_TCL) constraints/func/pimc.sdc)
+	$(call stamp,flow/route.tcl $(STAGE_TCL) constraints/func/pimc.sdc,ROUTE_PASSES=$(ROUTE_PASSES))
 $(STAMPS)/final.md5: FORCE
 	$(call stamp,flow/finish.tcl $(STAGE_TCL) constraints/func/pimc.sdc)
 $(STAMPS)/views.md5: FORCE

@@ -13,7 +13,15 @@ set_dont_use [get_lib_cells $::env(DONT_USE)]
 set step [clock seconds]
 global_placement -skip_io -density $::pimc(place_density)
 pimc_place_pins
-global_placement -timing_driven -density $::pimc(place_density)
+
+# Continuous integration places without timing (PLACE_TIMING=0), because the
+# timing-driven pass takes about half an hour and CI judges only the
+# constraints, the floorplan and the chains on this database.
+if {[info exists ::env(PLACE_TIMING)] && $::env(PLACE_TIMING) eq "0"} {
+  global_placement -density $::pimc(place_density)
+} else {
+  global_placement -timing_driven -density $::pimc(place_density)
+}
 puts "global placement done in [pimc_elapsed $step]"
 
 # stitch the scan chains by location
