@@ -50,8 +50,11 @@ if {[file exists $::pimc(reports)/5_route_drc.rpt]} {
 set antennas 0
 if {$antenna_layers > 0} {
   set antennas [check_antennas -report_file $::pimc(reports)/5_route_antennas.txt]
+  set antenna_text "$antennas antenna violations"
+} else {
+  set antenna_text "antennas not checked (the technology gives no antenna rules)"
 }
-set lines [list "detailed route: $violations router violations, $antennas antenna violations"]
+set lines [list "detailed route: $violations router violations, $antenna_text"]
 foreach line $lines {
   puts $line
   puts $report $line
@@ -62,7 +65,7 @@ report_design_area
 # Save the routed design even with violations left, so that fill, the GDS
 # and sign-off's DRC still run on it. The count stands in the report above.
 if {$violations ne "0" || $antennas > 0} {
-  puts "routing left $violations router violations and $antennas antenna violations"
+  puts "routing left $violations router violations, $antenna_text"
 }
 pimc_write 5_route.odb
 puts "routing done in [pimc_elapsed $start]"
