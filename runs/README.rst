@@ -171,6 +171,16 @@ at the fast corner.
      - not run
      - not run
      - as r14
+   * - r17
+     - e3b87e1 with SLVT clock cells, on r15's placement
+     - repair after the tree (trial)
+     - as r15
+     - -56.2 after the tree
+     - -0.17 after the tree
+     - WNS +2.8 ps at FF after the tree (9,029 hold buffers)
+     - not run
+     - not run
+     - 28,178 after the tree (56% of the core)
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
@@ -204,6 +214,6 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-netlist.rst``,
 ``r08-placement-met.rst``, ``r09-operand-registers.rst``, ``r10-first-clock-tree.rst``,
 ``r11-first-full-pass.rst``, ``r12-one-router-pass.rst``,
 ``r13-clock-port-and-hold.rst``, ``r14-branch-lockups.rst``,
-``r16-slvt-tree.rst``, and the
+``r15-clean-build.rst``, ``r16-slvt-tree.rst``, ``r17-slvt-tree-repair.rst``, and the
 mutant record ``m01-mutant-survivors.rst``. Run r07 (commit ``3d6d27e``) was stopped in global
 placement when r08 took its RTL with more fixes.
