@@ -18,6 +18,23 @@ module ICGx2_ASAP7_75t_L (
 
 endmodule
 
+// root clock gates, the same function at eight times the drive
+module ICGx8DC_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  ICGx2_ASAP7_75t_L u_gate (
+    .CLK  (CLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .GCLK (GCLK)
+  );
+
+endmodule
+
 module DFFHQNx1_ASAP7_75t_L (
   input  logic CLK,
   input  logic D,
