@@ -161,6 +161,16 @@ at the fast corner.
      - not run
      - not run
      - 26,690 placed
+   * - r15
+     - e3b87e1, from an empty build folder
+     - detailed route, one pass (33,727 violations), fill, GDS, views; whole sign-off run and own checks
+     - 117,659
+     - -33.7 after placement (``scan_en``), -20.7 after the tree, -94.2 at global route (no setup repair), -89.7 routed
+     - -0.69 after the tree, -18.0 at global route, -7.2 routed
+     - WNS -0.7 ps at FF after the tree (12,238 hold buffers); -34.0 ps at global route, -28.8 ps (TNS -2.1 ns) routed
+     - 0 at global route (24.1% of the M2 to M7 resources)
+     - 33,727 after the router's one pass; sign-off DRC 15 rule classes beyond a stock block's
+     - 28,341 after the tree and after fill (57% of the core)
    * - r16
      - 92d2e0e with SLVT clock cells, on r14's placement
      - clock tree (trial)

@@ -9,23 +9,26 @@ two kernel blocks per branch that a background scanner finds strongest. It is
 one flat ASAP7 hard macro clocked at 1.0 GHz, with nine SRAMs.
 
 **Status: not signed off.** The RTL is frozen at commit `17e31aa` and passes
-every testbench run bit-exactly against the reference model. Run r13 (flow
-commit `706d812`, from r11's placement) built the clock tree, repaired timing
-at both corners and routed globally with no overflow, then repaired setup on
-the global routes: setup misses by 80.4 ps at the slow corner and hold by
-40.8 ps at the fast corner, and the tree misses its insertion target.
-One pass of the detailed router left 41,134 violations, and fill, the GDS
-and the routed timing followed (setup -75.6 ps, hold -55.7 ps with
-extracted parasitics). A whole sign-off run on this GDS has not ended. Of its checks
-that reported, lock, size, design, structure, bench, coverage, mutants,
-gatesim, equiv, crossings, placement, grid, macros, power, parasitics and
-corners pass, and DRC (12 rule classes), LVS (2,244 shorts), electrical and slack fail; record r13
-lists them. The flow figures come from the runs named in the table, whose
-commits are in `runs/README.rst`.
+every testbench run bit-exactly against the reference model. Run r15 is the
+first `make signoff` from an empty build folder (stages of commit `e3b87e1`,
+`NUM_CORES=12 ROUTE_CORES=8 ROUTE_PASSES=1`): synthesis, scan, floorplan,
+placement, the clock tree with repair at both corners, global routing with no
+overflow, one detailed-router pass (33,727 violations left), fill, the GDS,
+the hand-off views and a whole `signoff run` in both modes. With the finish
+stage's extraction, setup misses by 89.7 ps at the slow corner and hold by
+28.8 ps at the fast corner. Of the sign-off run's checks, 20 pass (static IR
+drop among them, 1.13% on VDD), 3 have nothing to judge, and drc (15 rule
+classes), lvs (2,479 shorts), electrical (440 pins over the slew limit),
+slack, clocks and rtl fail. Its routing check (the technology LEF's rules on
+the wires) had not ended when these figures were committed, so the run has
+no verdict, and the own checks and the idle power record were run by hand on
+the same database while it ran. Record r15 gives the run and
+`signoff/pending` every miss with its figure.
 
-![Routed design, run r13](doc/img/routed.png)
+![Routed design, run r15](doc/img/routed.png)
 
-*Routed design of run r13 after one router pass, layers M2 to M7:
+*Routed design of run r15 after one router pass, as the finish stage draws it
+(`flow/finish.tcl`), layers M2 to M7:
 history SRAMs H0 to H3 in two columns around the centre channel, park SRAMs
 P0 to P3 in the corners, the score SRAM on the east band.*
 
@@ -33,24 +36,24 @@ P0 to P3 in the corners, the score SRAM on the east band.*
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | WNS +0.1 ps, TNS 0 after placement (ideal clocks, r11); -33.8 ps after the tree, -97.9 ps at global route, -80.4 ps (TNS -4.0 ns) after setup repair there (propagated clocks, r13) | runs r11 and r13 |
+| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | -20.7 ps (TNS -0.69 ns) after the tree and its repair, -94.2 ps (TNS -18.0 ns) at global route without setup repair, -89.7 ps (TNS -7.2 ns) routed with the finish stage's extraction (propagated clocks); r13, with setup repair at global route: -80.4 ps there, -75.6 ps routed | runs r15 and r13 |
 | fabric clock | 250 MHz | WNS +1,178.9 ps after placement | run r11 |
-| hold at FF | no negative slack | WNS -53.7 ps, TNS -7.3 ns after the tree and its hold repair (13,175 instances added); -40.8 ps after setup repair on the global routes | run r13 |
+| hold at FF | no negative slack | -0.7 ps after the tree and its hold repair (12,238 buffers, shift-mode paths from `hclk` to `clk` included), -34.0 ps (TNS -2.6 ns) at global route, -28.8 ps (TNS -2.1 ns) routed with the finish stage's extraction | run r15 |
 | sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | `signoff --only ...` at `f665956`, run test=workload |
 | receive-to-corrected latency | at most 6 cycles | 2 | same |
 | bit-exact output | every corrected sample equals the model | 16 of 16 bench items pass | same |
 | coverage | 90% of lines and branches | 98.4% of lines, 95.5% of branches | same |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% | same |
-| size | about 50,000 placed cells, at most 1.5 times the planned 100,000 at synthesis | 117,659 cells after synthesis (size check passes), 121,708 placed, 138,018 on r13's final database (fill and taps excluded), one scanner lane | runs r11 and r13; `signoff --only size` at `f665956` |
-| outline | 3:2 at 52% starting utilization, frozen at RTL freeze | 52.00% in a 273.942 x 182.520 um core; die 276.102 x 184.680 um (50,990.5 um2) | run r11 |
-| SLVT share | at most 32% of cells | 5.54% of 138,018 standard cells on the final database | `make own-checks` on r13's final database |
+| size | about 50,000 placed cells, at most 1.5 times the planned 100,000 at synthesis | 117,659 cells after synthesis (size check passes), 138,026 on r15's final database (fill, decap and taps excluded), one scanner lane | run r15 and its sign-off run |
+| outline | 3:2 at 52% starting utilization, frozen at RTL freeze | 52.00% in a 273.942 x 182.520 um core (56.35% final); die 276.102 x 184.680 um (50,990.5 um2) | runs r11 and r15 |
+| SLVT share | at most 32% of cells | 2.05% of 138,026 standard cells on the final database | `make own-checks` on r15's final database |
 | pin edges, SRAM placement, halos, chains, frozen outline | as planned | 45 of 45 items pass | `make check-floorplan` on r11's placement |
-| pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r13's final database |
-| scan | eight chains balanced within one flop | 8 chains, 17,729 flops, every bit shifted through as expected | `make own-checks` on r11's tree database |
-| four-state reset | no control output unknown after reset | pass | `make own-checks` on the synthesized netlist |
-| clock tree | insertion at most 300 ps at SS, skew at most 80 ps | `clk` 521.2 to 590.7 ps at SS, skew 69.4 ps (SS) and 53.8 ps (FF) in the tree stage's estimate; on the routed design with extracted parasitics and derates, skew 145.6 ps (SS), 104.0 ps (typical), 83.4 ps (FF), insertion 610.0 ps; `hclk` skew 18.1 ps, insertion 200.9 ps | run r13, tree stage report and `make own-checks` |
-| idle standard-cell power | at most 15% of full load | 22.2% (11.2 of 50.4 mW) on r13's final database, extracted parasitics, typical corner | `make idle-power` on r13's final database |
-| routing on M2 to M7 | no overflow | 0 overflow at global route, 23.7% of resources, 1,088,192 um (r13, before its setup repair) | run r13 |
+| pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r15's final database |
+| scan | eight chains balanced within one flop | 8 chains of 2,216 or 2,217 flops (17,729), every bit shifted through as expected | `make own-checks` on r15's final database |
+| four-state reset | no control output unknown after reset | pass | `make own-checks` on r15's synthesized netlist |
+| clock tree | insertion at most 300 ps at SS, skew at most 80 ps | on the routed design with extracted parasitics and derates, `clk` skew 140.6 ps (SS), 117.2 ps (typical), 114.4 ps (FF), insertion 558.4 ps at SS; `hclk` skew 25.4 ps, insertion 187.3 ps | `make own-checks` on r15's final database |
+| idle standard-cell power | at most 15% of full load | 22.6% (11.3 of 50.1 mW) with extracted parasitics at the typical corner; idle clock 5.2 mW, registers 5.0 mW | `scripts/idle_power.py`, the script of `make idle-power`, on r15's final database |
+| routing on M2 to M7 | no overflow | 0 overflow at global route, 24.1% of resources, 1,106,732 um; 33,727 violations after the detailed router's one pass (r13: 41,134) | run r15 |
 | routed setup and hold, IR drop, DRC, LVS, equivalence | see the specification | setup WNS -75.6 ps (TNS -3.0 ns), hold WNS -55.7 ps (TNS -11.4 ns), from the finish stage's extraction; 41,134 router violations after one pass; sign-off: equivalence passes, LVS finds 2,244 shorts, DRC 12 rule classes beyond a stock block's, IR drop had not reported | run r13 |
 
 ## Using the repository
@@ -88,48 +91,53 @@ stage restarts when the content of its inputs changes.
 
 ## Open items
 
-- Routing: run r13's single router pass left 41,134 violations, most of them
-  end-of-line and spacing faults on M2 and M3. The detailed router takes about two hours a pass
-  at eight threads and up to 41 GB, so each run so far has stopped after one
-  pass (`make ROUTE_PASSES=1`), and a routed design without violations has
-  not been reached. Records r12 and r13 give the figures.
-- Sign-off on r13's GDS (record r13): the scan enable reaches its 17,729
-  flops with no buffer tree (the functional SDC holds it by case analysis,
-  so repair leaves the net alone), 53 ports have no buffer of their own, and
-  in the shift mode the hclk-to-clk image paths miss hold by up to 344 ps,
-  because one tester clock drives both trees. IR drop, routing, the
-  clocks, sdc, constrained and exceptions checks, and the record, had not
-  reported when the run was stopped.
-- `make signoff` has not yet run from an empty build folder to the GDS: r11
-  did so up to detailed routing, and r13 restarted from r11's placement.
-- Clock tree (run r13): `clk` insertion 590.7 ps against 300 ps at SS. The
-  tree has two levels of clock gates, and the builder balances the gated
-  branches with chains of up to eleven `BUFx16f` delay buffers. The root gates
-  are `ICGx2`, which take 73 ps with a 149 ps output slew at SS on the
-  always-on branch. `hclk` is within its targets since r13.
-- Hold at FF: -55.7 ps (TNS -11.4 ns) on r13's routed design. The worst
-  misses at global route were scan hops between root branches (the
-  selector's run branch reaches its registers at 310 ps at FF, the update
-  unit's pipeline branch at 407 ps) and receive input ports, whose budget
-  counts from a reference register that arrives earlier at FF. Trial r14
-  (commit `5572e3c`) stitches each root branch in turn with a lockup latch
-  between branches and gives the root gates `ICGx8DC`: hold after the tree
-  fell to -0.4 ps with 10,749 repair instances (13,175 in r13), but `clk`
-  skew rose to 133.3 ps at SS. It has not been routed.
-- Setup: -75.6 ps (TNS -3.0 ns) on r13's routed design, -80.4 ps after the
-  repair on the global routes.
-  The worst path runs from `rst_n` (500 ps budget) into the enable of the
-  sequencer's slot gate, whose clock arrives 230 ps before the mean; then the
-  sequencer's refill counter (-58.7 ps) and start copies.
-- Idle power: 24.2% of full load on r11's tree database against 15%. With
-  the carrier muted the always-on branch still clocks 3,050 registers and its
-  share of the tree (7.6 mW of clock power, 14.3 mW in all).
+- Routing: run r15's single router pass took 108.5 minutes at eight threads
+  (41.8 GB) and left 33,727 violations, most of them end-of-line and spacing
+  faults and shorts. Every run so far has stopped after one pass
+  (`make ROUTE_PASSES=1`), and a routed design without violations has not
+  been reached. DRC and LVS fail on that account.
+- Sign-off on r15's GDS (record r15): setup -89.7 ps and hold -28.8 ps,
+  the same hold misses (scan hops) in both modes; 440 pins over the slew
+  limit; one port register 68.9 ps from the mean clock arrival (50 ps
+  allowed) and 4 clock pins at 75.3 ps of slew (60 ps allowed) at the typical
+  corner. The `rtl` check cannot pair about 1,550 flops that synthesis
+  names by number, and 7 registers of the update tap differ in its random
+  runs; whether only through unpaired start states has not been settled.
+  Synthesis that keeps flop names is the check's own advice.
+- Clock tree (run r15): `clk` insertion 424.9 to 544.6 ps at SS against
+  300 ps, skew 119.7 ps (SS) and 114.9 ps (FF) against 80 ps after the repair
+  stage. The tree has two levels of clock gates, and the builder balances the
+  gated branches with chains of delay buffers. The latest sink is a park
+  SRAM: the tree stage hangs each SRAM on the nearest tree net whose driver
+  arrives before its target, and the wire from there adds up to 105 ps
+  (record r17). The design review's own remedy, the SRAM clock pin on the
+  leaf net of its input registers, has not been built. SLVT clock cells take
+  about 67 ps off the insertion but leave the skew (trials r16 and r17).
+- Hold at FF: -28.8 ps (TNS -2.1 ns) on r15's routed design with the finish
+  stage's extraction, after 12,238 hold buffers. No ECO stage on the routed
+  database exists yet.
+- Setup: -89.7 ps (TNS -7.2 ns) on r15's routed design. r15 ran without the
+  setup repair on the global routes (`GRT_SETUP_REPAIR=1`, about 50 minutes),
+  which took r13 from -97.9 to -80.4 ps.
+- `scan_en` arrived 500 ps after the mean clock in r15's global placement and
+  placement, whose repair then worked on its tree (-33.7 ps there, with 1,283
+  failing endpoints). The repair after the tree and global routing give it
+  the whole period for setup; the flow's common constraint step still gives
+  the 500 ps, and a single setting is left for the next full run.
+- Idle power: 22.6% of full load on r15's routed design against 15%. With
+  the carrier muted the always-on branch still clocks its registers, and
+  idle clock power (5.2 mW) and register power (5.0 mW) make up most of the
+  11.3 mW.
 - Size: 117,659 synthesized cells against about 50,000 planned. The size
   check allows 1.5 times the 100,000 cells of the limits, so it passes. The
   plan's estimate of 6,900 um2 of cells was low for the storage that the
   specification fixes.
-- CI: the last landing's run took 2,570 s against the aim of 20 minutes.
-  Synthesis alone takes 22 minutes of it.
+- CI: the last landing's run took 2,960 s against the aim of 20 minutes,
+  most of it in timing-driven global placement (42 minutes in r15). CI now
+  places without timing (`PLACE_TIMING=0`); locally, beside r15's router,
+  `make ci-flow` then took 1,011 s (global placement 4.1 minutes) and the
+  sign-off part 1,016 s at three cores. A CI run with the change has not
+  been seen yet.
 - Mutants: at `f665956` one survivor in the clock root (11) and four in
   control logic (92, 94, 97, 100). Numbers 11, 92 and 94 are analysed in run
   record r02, and 97 and 100 (the selector's restore scheduling and park
@@ -148,7 +156,7 @@ fixed:
   runs the RTL bench without that option.
 - The AHB read path takes the held status words into `ahb_hrdata` in the
   cycle that the synchronized acknowledge is believed. It is bounded by
-  `set_max_delay`, and sign-off's crossing check (on r13's global-route
+  `set_max_delay`, and sign-off's crossing check (on r15's final
   netlist) accepts it as qualified data, which it checks by structure only.
 - The reset check runs on the synthesized netlist, because Icarus cannot
   compile the RTL.
@@ -159,5 +167,4 @@ fixed:
 - The skew check takes the late arrival with derates at every clock pin, so
   its figure is about 5% pessimistic.
 - The idle power record takes activity from a zero-delay simulation, so
-  glitches are not counted, and it has so far run only with placement
-  parasitics, not on a routed design.
+  glitches are not counted.
