@@ -181,9 +181,11 @@ own checks and the idle power record of ``make signoff`` had not started
 then either. They were run by hand on the same final database while the
 sign-off run went on: ``make own-checks`` with its folder moved
 (``OWN=...``) and ``scripts/idle_power.py`` with its own output folder. The
-checks' scripts write their reports to ``build/own`` whatever ``OWN`` says,
-so that run's closing summary read "no report" for each of them; the
-verdicts above are the lines that each script printed.
+Tcl checks (SLVT share, pin edges, utilization, clock skew) take their
+report folder from ``OWN_REPORTS``, not ``OWN``, and wrote to ``build/own``,
+so that run's closing summary read "no report" for those four; their
+verdicts above are the lines that each script printed. Scan shift and the
+reset check reported as usual.
 
 The idle power bench first stopped with ``no model for
 ICGx8DC_ASAP7_75t_L``: the root clock gates have been ``ICGx8DC`` since

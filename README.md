@@ -168,3 +168,6 @@ fixed:
   its figure is about 5% pessimistic.
 - The idle power record takes activity from a zero-delay simulation, so
   glitches are not counted.
+- `make own-checks OWN=folder` moves only the scan shift and reset reports:
+  the Tcl checks read their folder from `OWN_REPORTS`, and the summary then
+  finds no report for them.
