@@ -103,7 +103,8 @@ stage restarts when the content of its inputs changes.
   corner. The `rtl` check cannot pair about 1,550 flops that synthesis
   names by number, and 7 registers of the update tap differ in its random
   runs; whether only through unpaired start states has not been settled.
-  Synthesis that keeps flop names is the check's own advice.
+  Synthesis that keeps flop names is the check's own advice. The routing
+  check had not ended, so the run has no verdict and no record.
 - Clock tree (run r15): `clk` insertion 424.9 to 544.6 ps at SS against
   300 ps, skew 119.7 ps (SS) and 114.9 ps (FF) against 80 ps after the repair
   stage. The tree has two levels of clock gates, and the builder balances the
@@ -122,8 +123,8 @@ stage restarts when the content of its inputs changes.
 - `scan_en` arrived 500 ps after the mean clock in r15's global placement and
   placement, whose repair then worked on its tree (-33.7 ps there, with 1,283
   failing endpoints). The repair after the tree and global routing give it
-  the whole period for setup; the flow's common constraint step still gives
-  the 500 ps, and a single setting is left for the next full run.
+  the whole period for setup. The flow's common constraint step still gives
+  the 500 ps, because moving the setting there restarts every stage.
 - Idle power: 22.6% of full load on r15's routed design against 15%. With
   the carrier muted the always-on branch still clocks its registers, and
   idle clock power (5.2 mW) and register power (5.0 mW) make up most of the
@@ -132,9 +133,9 @@ stage restarts when the content of its inputs changes.
   check allows 1.5 times the 100,000 cells of the limits, so it passes. The
   plan's estimate of 6,900 um2 of cells was low for the storage that the
   specification fixes.
-- CI: the last landing's run took 2,960 s against the aim of 20 minutes,
-  most of it in timing-driven global placement (42 minutes in r15). CI now
-  places without timing (`PLACE_TIMING=0`); locally, beside r15's router,
+- CI: the last landing's run took 2,960 s against the aim of 20 minutes.
+  Global placement with timing took 42 minutes in r15 at twelve threads, and
+  CI now places without timing (`PLACE_TIMING=0`); locally, beside r15's router,
   `make ci-flow` then took 1,011 s (global placement 4.1 minutes) and the
   sign-off part 1,016 s at three cores. A CI run with the change has not
   been seen yet.
