@@ -139,6 +139,16 @@ proc pimc_dbu {um} {
   return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+proc pimc_antenna_layers {} {
+  set count 0
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer hasDefaultAntennaRule]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc pimc_is_macro {inst} {
   return [[$inst getMaster] isBlock]
 }

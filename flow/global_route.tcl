@@ -67,12 +67,7 @@ if {[info exists ::env(GRT_SETUP_REPAIR)] && $::env(GRT_SETUP_REPAIR) eq "1"} {
 # Check and repair antennas only where the technology gives rules. ASAP7's
 # gives none, and the check on the global routes then spent over half an
 # hour finding nothing.
-set antenna_layers 0
-foreach layer [[[ord::get_db] getTech] getLayers] {
-  if {[$layer hasDefaultAntennaRule]} {
-    incr antenna_layers
-  }
-}
+set antenna_layers [pimc_antenna_layers]
 if {$antenna_layers > 0} {
   if {[check_antennas -report_file $::pimc(reports)/5_route_antennas_global.txt] > 0} {
     repair_antennas -iterations 5 -ratio_margin 30

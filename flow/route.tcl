@@ -8,12 +8,7 @@ set ::clock_tree_built 1
 pimc_load 5_1_grt.odb
 set_routing_layers -signal $::pimc(min_layer)-$::pimc(max_layer) -clock $::pimc(min_clock_layer)-$::pimc(max_layer)
 set report [open $::pimc(reports)/5_route_timing.txt a]
-set antenna_layers 0
-foreach layer [[[ord::get_db] getTech] getLayers] {
-  if {[$layer hasDefaultAntennaRule]} {
-    incr antenna_layers
-  }
-}
+set antenna_layers [pimc_antenna_layers]
 
 # Stop the router after ROUTE_PASSES passes when make is given a count. A
 # first pass of the full design takes one, since each takes about two hours
