@@ -174,11 +174,12 @@ Own checks
 What was not run
 ----------------
 
-The sign-off run's ``routing`` check (the technology LEF's rules on the
-wires, tile by tile) had not ended when these figures were committed, so
-the run gave no verdict and wrote no record (``runs/signoff.csv``). The
-own checks and the idle power record of ``make signoff`` had not started
-then either. They were run by hand on the same final database while the
+The sign-off run ended with ``SIGNOFF FAIL`` after 5,276 s: its
+``routing`` check fails 33 of 36 rule items (V3 cut spacing 496, V4 cut
+spacing 418, V2 cut shorts 107 and others), and ``record`` fails because
+the run was started without ``--record`` and ``runs/signoff.csv`` has no
+row. The own checks and the idle power record of ``make signoff`` had not
+ended when these figures were committed. They were run by hand on the same final database while the
 sign-off run went on: ``make own-checks`` with its folder moved
 (``OWN=...``) and ``scripts/idle_power.py`` with its own output folder. The
 Tcl checks (SLVT share, pin edges, utilization, clock skew) take their
@@ -191,3 +192,10 @@ The idle power bench first stopped with ``no model for
 ICGx8DC_ASAP7_75t_L``: the root clock gates have been ``ICGx8DC`` since
 trial r14, and the bench's cell models had only ``ICGx2``. Commit
 ``fded8d8`` adds the model.
+
+``make check-floorplan-selftest``, run in r15's build folder after the
+stamp change of commit ``f7102c1`` and the helper of ``914b022``, restarted
+the floorplan, scan and power-grid stages there and was stopped in global
+placement. Those three databases were rewritten by scripts whose only
+change is a procedure that they do not call; r15's placed, routed and final
+databases were not touched.

@@ -19,10 +19,10 @@ stage's extraction, setup misses by 89.7 ps at the slow corner and hold by
 28.8 ps at the fast corner. Of the sign-off run's checks, 20 pass (static IR
 drop among them, 1.13% on VDD), 3 have nothing to judge, and drc (15 rule
 classes), lvs (2,479 shorts), electrical (440 pins over the slew limit),
-slack, clocks and rtl fail. Its routing check (the technology LEF's rules on
-the wires) had not ended when these figures were committed, so the run has
-no verdict, and the own checks and the idle power record were run by hand on
-the same database while it ran. Record r15 gives the run and
+slack, clocks, rtl, routing (33 of 36 rule items, mostly via spacing) and
+record (no row in `runs/signoff.csv` yet) fail: SIGNOFF FAIL after 5,276 s.
+The own checks and the idle power record were run by hand on the same
+database while the sign-off run went on. Record r15 gives the run and
 `signoff/pending` every miss with its figure.
 
 ![Routed design, run r15](doc/img/routed.png)
@@ -104,7 +104,8 @@ stage restarts when the content of its inputs changes.
   names by number, and 7 registers of the update tap differ in its random
   runs; whether only through unpaired start states has not been settled.
   Synthesis that keeps flop names is the check's own advice. The routing
-  check had not ended, so the run has no verdict and no record.
+  check fails 33 of 36 rule items on the unfinished wires, and the run
+  wrote no record (`--record` was not given).
 - Clock tree (run r15): `clk` insertion 424.9 to 544.6 ps at SS against
   300 ps, skew 119.7 ps (SS) and 114.9 ps (FF) against 80 ps after the repair
   stage. The tree has two levels of clock gates, and the builder balances the
