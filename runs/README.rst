@@ -251,6 +251,36 @@ at the fast corner.
      - not run
      - not run
      - 28,024 after the tree (56% of the core)
+   * - r24
+     - 18d2b36, on r18's routed design
+     - a second detailed route on the routed database (trial, stopped in its first pass)
+     - as r18
+     - not reported
+     - not reported
+     - not reported
+     - as r18
+     - not reported (the router started over)
+     - as r18
+   * - r25
+     - 18d2b36 with slew and hold repair and new layer adjustments at global route, on trial r22's tree
+     - global route, slew repair; hold repair stopped (trial)
+     - as r18
+     - -97.8 at global route
+     - -30.3 at global route
+     - WNS -17.2 ps at FF, -15.8 ps at SS, at global route
+     - 0 (25.42%)
+     - not run
+     - as r22
+   * - r26
+     - 18d2b36 with SRAM clocks 30 ps ahead, on r23's placement
+     - tree and repair after the tree (trial)
+     - as r23
+     - -14.4 after the tree
+     - -0.43 after the tree
+     - WNS +0.8 ps at FF after the tree (8,399 hold buffers)
+     - not run
+     - not run
+     - not reported
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
