@@ -84,6 +84,12 @@ set ::pimc(port_clock_buffer) BUFx8_ASAP7_75t_L
 # to 20 ps of hold slack to repair, so the margin is kept small.
 set ::pimc(hold_margin) 5
 
+# Hold margin at the SRAMs' inputs, given as their clock pins' hold
+# uncertainty during the repair: the SDC's 10 ps and 20 ps more. Their write
+# enables missed hold by up to 23.6 ps at FF once routed (r18e), after
+# meeting it at this repair.
+set ::pimc(sram_hold_uncertainty) 30
+
 # Free the platform's delay cells for hold repair alone: one gives the delay
 # of several buffers on a short scan hop.
 set ::pimc(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -281,6 +281,16 @@ at the fast corner.
      - not run
      - not run
      - not reported
+   * - r28
+     - 18d2b36 with 30 ps hold uncertainty at the SRAM clock pins during hold repair, on r23's tree
+     - repair after the tree (trial)
+     - as r23
+     - -11.7 after the tree
+     - -0.27 after the tree
+     - WNS +0.3 ps at FF after the tree (8,429 hold buffers); SRAM inputs +19.3 ps or more
+     - not run
+     - not run
+     - not reported
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
