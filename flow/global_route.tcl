@@ -30,6 +30,20 @@ estimate_parasitics -global_routing
 set report [open $::pimc(reports)/5_route_timing.txt w]
 pimc_report_timing $report "global route"
 
+# Repair slew and capacitance on the global routes with a margin, because
+# routed nets came out up to 36% over the slew limit at SS (r18).
+set step [clock seconds]
+set before [llength [$block getInsts]]
+repair_design -slew_margin $::pimc(grt_slew_margin) -cap_margin $::pimc(grt_cap_margin)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::pimc(reports)/5_route_congestion_slew.rpt
+estimate_parasitics -global_routing
+global_connect
+pimc_check_supplies
+puts "slew repair on the global routes done in [pimc_elapsed $step], [expr {[llength [$block getInsts]] - $before}] buffers"
+pimc_report_timing $report "after slew repair"
+
 # Repair setup on the global routes, where long nets that placement
 # estimated as short ones now miss, and route the changed nets again. It
 # runs only when asked for (GRT_SETUP_REPAIR=1), because it takes about 50

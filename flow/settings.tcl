@@ -98,6 +98,10 @@ set ::pimc(cts_repair_tns) 20
 # routing
 set ::pimc(min_clock_layer) M4
 
+# slew and capacitance margins (%) for the repair on the global routes
+set ::pimc(grt_slew_margin) 20
+set ::pimc(grt_cap_margin) 20
+
 # Keep the platform's 0.25 on every layer: global route then ended with no
 # overflow, and with M2 at 37% and M3 at 36% of their capacity.
 set ::pimc(route_adjustments) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

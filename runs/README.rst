@@ -281,6 +281,16 @@ at the fast corner.
      - not run
      - not run
      - not reported
+   * - r27
+     - 18d2b36 with slew repair at global route, on r23's tree
+     - global route with slew repair (trial)
+     - as r23
+     - -96.1 at global route, -81.6 after the slew repair
+     - -14.0 at global route, -16.1 after the slew repair
+     - WNS -33.8 ps at FF at global route, -27.9 ps after the slew repair
+     - 0 (24.19%)
+     - not run
+     - not reported
    * - r28
      - 18d2b36 with 30 ps hold uncertainty at the SRAM clock pins during hold repair, on r23's tree
      - repair after the tree (trial)
