@@ -301,6 +301,16 @@ at the fast corner.
      - not run
      - not run
      - not reported
+   * - r29
+     - 9a95ac1 with the SRAM hang in up to five rounds, on r23's placement
+     - tree and repair after the tree (trial)
+     - as r23
+     - -14.1 after the tree
+     - -0.26 after the tree
+     - WNS +0.3 ps at FF after the tree (8,631 hold buffers)
+     - not run
+     - not run
+     - not reported
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
