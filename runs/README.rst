@@ -311,6 +311,16 @@ at the fast corner.
      - not run
      - not run
      - not reported
+   * - r30
+     - b92ed3f with every bank clock gate made ICGx4, on r23's placement
+     - tree and repair after the tree (trial)
+     - as r23
+     - -11.6 after the tree
+     - -0.39 after the tree
+     - WNS -0.4 ps at FF after the tree (8,289 hold buffers)
+     - not run
+     - not run
+     - not reported
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
