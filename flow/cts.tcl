@@ -90,19 +90,31 @@ dict for {key macro} $srams {
   dict set targets $key $target
   set pin [$macro findITerm clk]
   set best ""
+  set earliest ""
   foreach net [pimc_tree_nets [dict get $sram_roots $key]] {
     set source [pimc_driver $net]
     if {![pimc_is_buffer [$source getInst]]} continue
     set distance [pimc_distance $source $pin]
-    set wire [expr {$::pimc(hang_pin_delay) + [pimc_um $distance] * $::pimc(hang_wire_delay)}]
-    if {[pimc_arrival [pimc_sta_pin $source]] + $wire > $target} continue
+    set arrival [expr {[pimc_arrival [pimc_sta_pin $source]] + $::pimc(hang_pin_delay) + [pimc_um $distance] * $::pimc(hang_wire_delay)}]
+    if {$earliest eq "" || $arrival < $earliest_arrival} {
+      set earliest $net
+      set earliest_arrival $arrival
+    }
+    if {$arrival > $target} continue
     if {$best eq "" || $distance < $nearest} {
       set best $net
       set nearest $distance
     }
   }
+  if {$earliest eq ""} {
+    error "the tree of [[dict get $sram_roots $key] getName] has no buffer-driven net"
+  }
+
+  # take the earliest net where none arrives in time
   if {$best eq ""} {
-    error "no buffer-driven net of the tree of [[dict get $sram_roots $key] getName] arrives before [format %.1f $target] ps"
+    set best $earliest
+    puts [format "  %-2s no net arrives before %.1f ps, so it takes %s at about %.1f ps" $key $target \
+      [$best getName] $earliest_arrival]
   }
   $pin connect $best
 }
