@@ -321,6 +321,16 @@ at the fast corner.
      - not run
      - not run
      - not reported
+   * - r31
+     - 9a95ac1 with the ECO's constraints read after its parasitics, on r23's routed design
+     - flavour-swap ECO (trial)
+     - as r23
+     - -120.2 routed, -31.1 after 3,504 swaps
+     - -5.26 routed
+     - WNS -35.2 ps at FF routed
+     - as r23
+     - as r23
+     - as r23
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
