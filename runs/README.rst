@@ -251,6 +251,16 @@ at the fast corner.
      - not run
      - not run
      - 28,024 after the tree (56% of the core)
+   * - r23
+     - 18d2b36, from an empty build folder
+     - detailed route, one pass (33,359 violations), flavour-swap ECO (3,599 cells to SLVT), fill, GDS, views; whole sign-off run with --record, own checks and idle power under make
+     - 118,013
+     - -0.4 after placement, -11.7 after the tree, -96.1 at global route (no setup repair), -120.2 routed, -31.2 after the ECO (one endpoint)
+     - -0.27 after the tree, -14.0 at global route, -5.65 routed, -0.03 after the ECO
+     - WNS +0.3 ps at FF after the tree (7,963 hold buffers); -33.8 ps at global route, -35.2 ps (TNS -1.60 ns) routed
+     - 0 at global route (24.19%)
+     - 33,359 after the router's one pass
+     - 27,868 after fill (56% of the core)
    * - r24
      - 18d2b36, on r18's routed design
      - a second detailed route on the routed database (trial, stopped in its first pass)
@@ -367,6 +377,10 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-netlist.rst``,
 ``r15-clean-build.rst``, ``r16-slvt-tree.rst``, ``r17-slvt-tree-repair.rst``,
 ``r18-clean-build.rst`` (r18 and r18e), ``r19-register-names.rst``,
 ``r20-sram-hang-port-registers.rst``, ``r21-flavour-swap-eco.rst``,
-``r22-shift-data-hold.rst``, and the
+``r22-shift-data-hold.rst``, ``r23-clean-build.rst``, ``r24-route-resume.rst``,
+``r25-global-route-hold.rst``, ``r26-sram-clock-lead.rst``,
+``r27-global-route-slew.rst``, ``r28-sram-hold-margin.rst``,
+``r29-sram-hang-rounds.rst``, ``r30-bank-gates.rst``,
+``r31-eco-constraint-order.rst``, and the
 mutant record ``m01-mutant-survivors.rst``. Run r07 (commit ``3d6d27e``) was stopped in global
 placement when r08 took its RTL with more fixes.
