@@ -64,3 +64,54 @@ left 705. Hold is worse: the tree's hold buffers cover less once routed
 (-33.8 ps at global route against r18's -17.7 ps). The router's pass took
 13 minutes longer than r18's at the same thread count, with the same
 violation count.
+
+Sign-off run
+------------
+
+``signoff run signoff/pimc.toml -j 12 --record`` on r23's results, with the
+own checks and the idle power record beside it (figures in the targets
+table of the README and in ``signoff/pending``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r23
+     - r18
+   * - slack, setup
+     - one endpoint at SS, -31.5 ps (``rst_n`` to the slot clock gate's
+       enable)
+     - 705 endpoints, -174.5 ps (no ECO)
+   * - slack, hold
+     - 275 endpoints at FF (-35.2 ps), 53 typical, 10 at SS (-26.8 ps)
+     - 263 at FF (-23.6 ps), -36.0 ps at SS
+   * - electrical, slew
+     - 177 pins at SS, 131 typical, 135 at FF (worst 422 ps)
+     - 55 at SS, 31 at FF (worst 435 ps)
+   * - lvs
+     - 2,323 shorts; every other item passes
+     - 2,383 shorts
+   * - drc
+     - 15 rule classes beyond a stock block's in 107 windows
+     - 12
+
+Of the 275 hold misses at FF, 238 are scan hops into ``SI`` pins, 33 data
+inputs and 4 scan input ports; none is an SRAM input, where r18e had 63.
+The hops that miss join registers on different branches of the tree, whose
+routed arrivals spread wider (162.8 ps at SS in the skew check) than the
+repair's estimate (112.8 ps).
+
+The setup miss starts at the reset port, whose 500 ps input delay counts
+from the registers' mean arrival, and ends on a clock gate's enable, whose
+clock pin arrives about 175 ps before that mean::
+
+   0.5000    1.0552 ^ input external delay
+   0.0683    1.1235 ^ rst_n (in)
+   0.0281    1.1516 ^ wire3423/Y (BUFx12f_ASAP7_75t_SL)
+   0.0207    1.1722 v _172044_/Y (INVx1_ASAP7_75t_SL)
+   0.0273    1.1996 v place25117/Y (BUFx6f_ASAP7_75t_SL)
+   0.0493    1.2489 v place25114/Y (BUFx16f_ASAP7_75t_SL)
+   0.0955    1.3443 v _204129_/Y (AO21x1_ASAP7_75t_SL)
+   0.0001    1.3444 v u_seq.u_slot_gate.u_cell/ENA (ICGx2_ASAP7_75t_L)
+  -0.0374    1.3129   library setup time
+  -0.0315   slack (VIOLATED)

@@ -9,67 +9,63 @@ two kernel blocks per branch that a background scanner finds strongest. It is
 one flat ASAP7 hard macro clocked at 1.0 GHz, with nine SRAMs.
 
 **Status: not signed off.** The RTL is frozen at commit `17e31aa` and passes
-every testbench run bit-exactly against the reference model. Run r18 is a
-`make signoff` from an empty build folder (stages of commit `d8b2d2b`,
-`NUM_CORES=12 ROUTE_CORES=8 ROUTE_PASSES=1`): synthesis, scan, floorplan,
-placement, the clock tree with repair at both corners, global routing with no
-overflow, one detailed-router pass (33,567 violations left), fill, the GDS,
-the hand-off views and a whole `signoff run --record` in both modes, with the
-own checks and the idle power record beside it. The stages after detailed
-routing ran at commit `fdd0314`, which changes only the synthesis sub-make.
-Its sign-off run passes 21 checks (static IR drop, 1.33% worst, among them),
-has nothing to judge in 5, and leaves rtl, routing, drc, lvs, slack, clocks
-and electrical open. Its verdict was SIGNOFF FAIL on `record` alone: the
-pending row for r15's missing record row outlived its cause, and is now
-removed. Run r18e is r18's routed design taken on through the new ECO stage
-(commit `58da276`), which swaps 7,358 cells of failing setup paths to SLVT
-without touching a wire: the finish stage's timing then gives setup +0.3 ps
-(from -174.5 ps) and hold -23.6 ps. Its sign-off run, not ended when this
-was written, meets setup in both modes at every corner, and misses hold as
-r18 does. Records r18 to r22 give the runs and trials, and
+every testbench run bit-exactly against the reference model. Run r23 is a
+`make signoff` from an empty build folder at commit `18d2b36`
+(`NUM_CORES=7 ROUTE_CORES=8 ROUTE_PASSES=1 SIGNOFF_CORES=12`): synthesis,
+scan, floorplan, placement, the clock tree with repair at both corners,
+global routing with no overflow, one detailed-router pass (33,359
+violations left), the flavour-swap ECO (3,599 cells to SLVT), fill, the
+GDS, the hand-off views and a whole `signoff run --record` in both modes,
+with the own checks and the idle power record beside it. After the ECO the
+finish stage gives setup -31.2 ps on one endpoint and hold -35.2 ps at FF.
+Its sign-off run passes lock, design, size, bench, coverage, mutants,
+structure, crossings, placement, equiv, gatesim, grid, macros, power,
+parasitics and corners, and the `rtl` check now pairs every register. It
+leaves drc, lvs, slack and electrical open, and the clocks, exceptions,
+constrained, sdc, ir and routing checks had not ended when this was
+written, so r18's rows for clocks and routing stand.
+Records r23 to r31 give the run and the trials beside it, and
 `signoff/pending` every miss with its figure.
 
-Commits after r18 that no full run has used yet: synthesis that keeps arrays
-as registers, so that the `rtl` check pairs every register (trial r19: it
-passes on the synthesized netlist); the frozen core taken as it is by the
-floorplan; SRAM clock pins and port registers in the tree stages (trial r20:
-skew after repair 122.7 ps against 187.4 ps); hold in scan shift no longer
-repaired on data inputs that carry nothing then (trial r22: 8,891 hold buffers
-against 12,474); and the ECO's extraction in a session of its own, because
-r18e's GDS lacked 37 M2 shapes of its database (record r21).
+Commits after r23 that no full run has used yet: 20 ps more hold margin at
+the SRAM inputs in the repair after the tree (trial r28); slew repair on the
+global routes (trial r27: 94 slew misses to none); an SRAM that no tree net
+reaches in time takes the earliest one instead of stopping the tree stage;
+and the ECO stage's constraints read after its parasitics, which brings its
+timing within 0.1 ps of the finish stage's (trial r31).
 
-![Routed design, run r18](doc/img/routed.png)
+![Routed design, run r23](doc/img/routed.png)
 
-*Routed design of run r18 after one router pass, drawn from r18's GDS with
-the finish stage's present picture script (`flow/finish.tcl`), which is
-newer than r18: M4 blue, M5 green, M6 orange, M7 red (the supply straps are
-the regular lines). History SRAMs H0 to H3 stand in two columns around the centre
-channel, park SRAMs P0 to P3 in the corners, the score SRAM on the east band.*
+*Routed design of run r23 after one router pass, drawn by the finish stage
+(`flow/finish.tcl`): M4 blue, M5 green, M6 orange, M7 red (the supply
+straps are the regular lines). History SRAMs H0 to H3 stand in two columns
+around the centre channel, park SRAMs P0 to P3 in the corners, the score
+SRAM on the east band.*
 
 ## Targets and results
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | r18: -0.1 ps after placement (one endpoint), -47.3 ps (TNS -7.1 ns) after the tree and its repair, -129.4 ps (TNS -42.0 ns) at global route without setup repair, -174.5 ps routed (sign-off: 705 endpoints, 15.7 ns in all); r18e, after the flavour-swap ECO: +0.3 ps (TNS 0) with the finish stage's extraction, and setup met at SS, typical and FF in both modes in its sign-off run | runs r18 and r18e; r18e's sign-off run (setup items) |
-| fabric clock | 250 MHz | WNS +1,121.8 ps after placement | run r18 |
-| hold at FF | no negative slack | -1.4 ps after the tree and its hold repair (13,928 buffers), -17.7 ps (TNS -0.82 ns) at global route, -23.6 ps (TNS -1.06 ns) routed with the finish stage's extraction; sign-off: -23.6 ps at FF (263 endpoints) and -36.0 ps at SS on one scan input port, in both modes | run r18 |
-| sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | sign-off run of r18, test=workload |
+| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | r23: -0.4 ps after placement (one endpoint), -11.7 ps (TNS -0.27 ns) after the tree and its repair, -96.1 ps (TNS -14.0 ns) at global route, -120.2 ps (TNS -5.65 ns) routed; after the flavour-swap ECO (3,599 cells to SLVT) -31.2 ps on one endpoint with the finish stage's extraction; sign-off: one endpoint at SS, -31.5 ps (`rst_n` to the slot clock gate's enable), in func mode | run r23 and its sign-off run |
+| fabric clock | 250 MHz | WNS +723.6 ps after placement | run r23 |
+| hold at FF | no negative slack | +0.3 ps after the tree and its hold repair (7,963 buffers), -33.8 ps (TNS -0.89 ns) at global route, -35.2 ps (TNS -1.60 ns) routed with the finish stage's extraction; sign-off: -35.2 ps at FF (275 endpoints, 238 of them scan hops), -30.4 ps typical (53) and -26.8 ps at SS (10, a scan input port the worst), in both modes | run r23 and its sign-off run |
+| sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | sign-off run of r23, test=workload |
 | receive-to-corrected latency | at most 6 cycles | 2 | same |
 | bit-exact output | every corrected sample equals the model | 16 of 16 bench items pass | same |
-| coverage | 90% of lines and branches | 98.4% of lines, 95.5% of branches | same |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% | same |
-| size | about 50,000 placed cells, at most 1.5 times the planned 100,000 at synthesis | 117,659 cells after synthesis (size check passes), 139,581 on r18's final database (fill, decap and taps excluded), one scanner lane | run r18 and its sign-off run |
-| outline | 3:2 at 52% starting utilization, frozen at RTL freeze | 52.00% in a 273.942 x 182.520 um core (56.59% final); die 276.102 x 184.680 um (50,990.5 um2); 52.09% with the netlist of commit `a9766b7` | `make own-checks` on r18; `make ci-flow` at `7038bc1` |
-| SLVT share | at most 32% of cells | 0.97% of 139,581 standard cells on r18's final database; r18e adds 7,358 SLVT cells (about 6%) | `make own-checks` on r18 |
+| coverage | 90% of lines and branches | 98.4% of lines, 95.5% of branches | sign-off run of r18; r23's coverage check passes |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% | sign-off run of r18; r23's mutants check passes |
+| size | about 50,000 placed cells, at most 1.5 times the planned 100,000 at synthesis | 118,013 cells after synthesis (size check passes), 132,368 standard cells on r23's final database (fill, decap and taps excluded), one scanner lane | run r23 and its sign-off run |
+| outline | 3:2 at 52% starting utilization, frozen at RTL freeze | 52.09% in the frozen 273.942 x 182.520 um core (55.41% final); die 276.102 x 184.680 um (50,990.5 um2) | `make own-checks` on r23 |
+| SLVT share | at most 32% of cells | 5.38% of 132,368 standard cells on r23's final database, after the ECO's 3,599 swaps | `make own-checks` on r23 |
 | pin edges, SRAM placement, halos, chains, frozen outline | as planned | every item passes | `make ci-flow` (floorplan check on the global placement) at `7038bc1` |
-| pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r18's final database |
-| scan | eight chains balanced within one flop | 8 chains of 2,216 or 2,217 flops (17,729), 8,932 shift cycles with every bit as expected | `make own-checks` on r18's final database |
-| four-state reset | no control output unknown after reset | pass | `make own-checks` on r18's synthesized netlist |
-| clock tree | insertion at most 300 ps at SS, skew at most 80 ps | on the routed design with extracted parasitics and derates, `clk` skew 210.4 ps (SS), 178.4 ps (typical), 159.0 ps (FF), insertion 677.8 ps at SS; `hclk` skew 28.4 ps, insertion 189.1 ps; trial r20 after its repair stage: skew 122.7 ps (SS) and 67.3 ps (FF), insertion up to 597.8 ps | `make own-checks` on r18's final database; trial r20 |
-| idle standard-cell power | at most 15% of full load | 23.0% (11.5 of 50.2 mW) with extracted parasitics at the typical corner; idle clock 5.5 mW, registers 4.9 mW | `make idle-power` under `make signoff`, on r18's final database |
-| routing on M2 to M7 | no overflow | 0 overflow at global route, 24.19% of resources, 1,111,695 um; 33,567 violations after the detailed router's one pass | run r18 |
-| static IR drop | within 3% per rail | 1.33% worst drop (9.3 mV), from the sign-off run's own power | sign-off run of r18 |
-| DRC, LVS, equivalence | no class beyond a stock block's, clean, equal | after one router pass: DRC 12 rule classes beyond a stock block's (644 markers in the 107 windows drawn), LVS 2,383 shorts, routing check 31 of 34 rule items failing; equivalence passes | sign-off run of r18 |
+| pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r23's final database |
+| scan | eight chains balanced within one flop | 8 chains of 2,213 or 2,214 flops (17,711), 8,920 shift cycles with every bit as expected | `make own-checks` on r23's final database |
+| four-state reset | no control output unknown after reset | pass | `make own-checks` on r23's synthesized netlist |
+| clock tree | insertion at most 300 ps at SS, skew at most 80 ps | on the routed design with extracted parasitics and derates, `clk` skew 162.8 ps (SS), 114.6 ps (typical), 93.3 ps (FF), insertion 657.6 ps at SS; `hclk` skew 24.5 ps, insertion 184.5 ps; after the repair stage 112.8 ps (SS) and 63.3 ps (FF), insertion 501.2 to 614.0 ps | `make own-checks` on r23's final database; run r23 |
+| idle standard-cell power | at most 15% of full load | 22.2% (10.9 of 49.2 mW) with extracted parasitics at the typical corner; idle clock 4.9 mW, registers 4.9 mW | `make idle-power` under `make signoff`, on r23's final database |
+| routing on M2 to M7 | no overflow | 0 overflow at global route, 24.19% of resources, 1,106,630 um; 33,359 violations after the detailed router's one pass | run r23 |
+| static IR drop | within 3% per rail | 1.33% worst drop (9.3 mV), from the sign-off run's own power; r23's ir check had not ended when this was written | sign-off run of r18 |
+| DRC, LVS, equivalence | no class beyond a stock block's, clean, equal | after one router pass: DRC 15 rule classes beyond a stock block's in the 107 windows drawn, LVS 2,323 shorts (every other LVS item passes), equivalence and the `rtl` check pass | sign-off run of r23 |
 
 ## Using the repository
 
@@ -108,51 +104,58 @@ landing it passed in 642 s.
 
 ## Open items
 
-- Routing: r18's single router pass took 103.7 minutes at eight threads
-  (42.4 GB) and left 33,567 violations spread over the whole core, with no
-  hot spot. The router's first passes rework every region, so routing to the
-  end needs several more passes of about 85 minutes each, more than a
-  session that starts from an empty build folder has left after the other
-  stages. Every run so far has stopped after one pass
+- Routing: r23's single router pass took 117.1 minutes at eight threads
+  (42.2 GB) and left 33,359 violations, as r18's did. A second detailed
+  route on the routed database starts over instead of taking up its wires
+  (trial r24), so routing to the end must run in one session, with several
+  passes after the first. That does not fit a session that also builds from
+  an empty build folder, and every run so far has stopped after one pass
   (`make ROUTE_PASSES=1`). DRC, LVS and the routing check fail on that
-  account.
-- Setup: the flavour-swap ECO (r18e) closes setup: sign-off of r18e meets
-  setup in both modes at the slow, typical and fast corners, with 7,358
-  cells swapped to SLVT. Its database, written in the same session as its
-  extraction, came out with 37 shapes missing from the GDS and 38,888 new
-  V1.M2.EN.2 markers, as if the router's patches were gone. The stage now
-  extracts in a session of its own, which no sign-off run has used yet.
-  Without the
-  ECO, r18's worst path is a clock-gate enable of the selector's banks
-  (-174.5 ps), whose gate is clocked about 200 ps before the registers that
-  drive it. r18 ran without the setup repair on the global routes
-  (`GRT_SETUP_REPAIR=1`, about 50 minutes).
-- Hold: r18's sign-off run misses hold at every corner, at FF on 263
-  endpoints (worst -23.6 ps, a history SRAM's write enable), and at SS and
-  typical on a scan input port (`scan_in[3]` to `u_clkroot.u_aon_enable/SI`,
-  -36.0 ps); r18e's the same, with 284 endpoints at FF. The ECO stage does not yet repair hold: a hold buffer needs new
-  wires, and with them another router pass.
-- Clock tree (r18): skew 210.4 ps at SS against 80 ps and insertion 677.8 ps
-  against 300 ps on the routed design. The repair stage took every register
-  for a port register, because `scan_en` reaches them all, and pulled 215
-  register groups with 283 buffers; the fix (trial r20) leaves 632 port
-  registers within 23 ps of the mean and the skew after repair at 122.7 ps,
-  still over the limit. The tree has two levels of clock gates, and the
-  builder balances the gated branches with chains of delay buffers (the
-  latest register group 596.7 ps after the tree). Sign-off's clock check
-  finds 2 port registers up to 110 ps from the mean (50 ps allowed) and 15
-  clock pins up to 71.9 ps of slew at the typical corner (60 ps allowed).
-- `rtl` check (r18): 1,488 registers not shown equal, because memory
-  inference renamed the shift chains' registers. Synthesis at commit
-  `a9766b7` keeps the arrays as registers, and the check passes on that
-  netlist (trial r19); no full run has used it yet.
-- Electrical (r18): 55 pins over the 320 ps slew limit at SS (worst
-  `place23463/A`, 435 ps) and 31 at FF.
-- Idle power: 23.0% of full load on r18's routed design against 15%. With
-  the carrier muted the always-on branch still clocks its registers, and
-  idle clock power (5.5 mW) and register power (4.9 mW) make up most of the
-  11.5 mW. The ECO's SLVT cells add leakage, which r18e's record measures.
-- Size: 117,659 synthesized cells against about 50,000 planned. The size
+  account. Layer adjustments of 0.5 on M2 and 0.4 on M3, where most of the
+  router's violations lie, were tried at global route only (trial r25: no
+  overflow); their effect on the router's time is not known.
+- Setup: the flavour-swap ECO leaves one endpoint of r23 at -31.5 ps in
+  sign-off: `rst_n` through the reset buffer tree to the enable of the
+  sequencer's slot clock gate (`u_seq.u_slot_gate`). The gate's clock pin
+  comes about 175 ps before the registers' mean arrival, from which the
+  port's 500 ps input delay counts, and the cells on the path are SLVT
+  already. Registering `rst_n` once more before the gate, as the other
+  regions take it, would remove the path; that is an RTL change after the
+  freeze, and this report is its reason.
+- Hold: r23's sign-off run misses hold at FF on 275 endpoints (worst
+  -35.2 ps): 238 scan hops into `SI` pins, 33 data inputs and 4 scan input
+  ports. No SRAM input misses any more. The repair after the tree meets
+  hold with placement estimates (+0.3 ps), and the wires take it away
+  (-33.8 ps at global route), because the routed tree spreads wider than its
+  estimate. Hold repair on the global routes does not finish (trial r25),
+  and the ECO stage cannot add buffers without another router pass. Chains
+  stitched by clock branch as well as by place would keep most hops on one
+  branch.
+- Clock tree (r23): skew 162.8 ps at SS against 80 ps and insertion
+  657.6 ps against 300 ps on the routed design. Record r30 traces the late
+  registers to a leaf buffer and a bank clock gate (`ICGx2`) of over 100 ps
+  each on long wires, which the tree builder matches on every other branch
+  with chains of delay buffers. Stronger bank gates (r30) cut the mean
+  insertion by 24 ps but widened the skew, and neither SRAM clocks ahead of
+  their registers (r26) nor a finer SRAM hang (r29) helped.
+  Sign-off's clock check on r18 found 2 port registers up to 110 ps from
+  the mean (50 ps allowed) and 15 clock pins up to 71.9 ps of slew at the
+  typical corner (60 ps allowed); r23's clock check had not ended when this
+  was written.
+- `rtl` check (r23): every item passes, with one note. 725 of the 54,866
+  compare points (the scanner lane's `square` registers among them) rest on
+  20,000 random cycles rather than a proof. The check compares with
+  `scan_en` low only. Its pending row is removed.
+- Electrical (r23): 177 pins over the 320 ps slew limit at SS, 131 at
+  typical and 135 at FF (worst `_159672_/A2`, 412 ps at SS). The slew repair on the global routes
+  (commit `b92ed3f`) mends the misses that the global routes show (94 in
+  trial r27), and no full run has used it yet.
+- Idle power: 22.2% of full load on r23's routed design against 15%. With
+  the carrier muted, the always-on branch still clocks its registers, and
+  the delay chains that balance the tree sit on the ungated trunk and the
+  always-on branch, where they toggle in idle too: idle clock power
+  (4.9 mW) and register power (4.9 mW) make up most of the 10.9 mW.
+- Size: 118,013 synthesized cells against about 50,000 planned. The size
   check allows 1.5 times the 100,000 cells of the limits, so it passes. The
   plan's estimate of 6,900 um2 of cells was low for the storage that the
   specification fixes.
