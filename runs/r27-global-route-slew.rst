@@ -15,8 +15,8 @@ on r23's tree at four threads.
    * - on the global routes
      - before the repair (as r23)
      - after the repair
-   * - slew misses (pins)
-     - 94 at SS
+   * - slew misses (pins, either corner)
+     - 94
      - 0
    * - setup at SS
      - -96.1 ps, TNS -14.0 ns
