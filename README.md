@@ -20,10 +20,10 @@ with the own checks and the idle power record beside it. After the ECO the
 finish stage gives setup -31.2 ps on one endpoint and hold -35.2 ps at FF.
 Its sign-off run passes lock, design, size, bench, coverage, mutants,
 structure, crossings, placement, equiv, gatesim, grid, macros, power,
-parasitics and corners, and the `rtl` check now pairs every register. It
-leaves drc, lvs, slack and electrical open, and the clocks, exceptions,
-constrained, sdc, ir and routing checks had not ended when this was
-written, so r18's rows for clocks and routing stand.
+parasitics, corners, exceptions, constrained and sdc, and the `rtl` check
+now pairs every register. It leaves drc, lvs, slack, electrical and clocks
+open, and the ir and routing checks had not ended when this was written,
+so r18's row for routing stands.
 Records r23 to r31 give the run and the trials beside it, and
 `signoff/pending` every miss with its figure.
 
@@ -138,10 +138,9 @@ landing it passed in 1,168 s.
   with chains of delay buffers. Stronger bank gates (r30) cut the mean
   insertion by 24 ps but widened the skew, and neither SRAM clocks ahead of
   their registers (r26) nor a finer SRAM hang (r29) helped.
-  Sign-off's clock check on r18 found 2 port registers up to 110 ps from
-  the mean (50 ps allowed) and 15 clock pins up to 71.9 ps of slew at the
-  typical corner (60 ps allowed); r23's clock check had not ended when this
-  was written.
+  Sign-off's clock check on r23 finds every port register within its
+  window of the mean (r18 had two up to 110 ps away), and 70 clock pins up
+  to 78.7 ps of slew at the typical corner (60 ps allowed).
 - `rtl` check (r23): every item passes, with one note. 725 of the 54,866
   compare points (the scanner lane's `square` registers among them) rest on
   20,000 random cycles rather than a proof. The check compares with
