@@ -94,6 +94,16 @@ table of the README and in ``signoff/pending``):
    * - drc
      - 15 rule classes beyond a stock block's in 107 windows
      - 12
+   * - clocks
+     - port registers pass; 70 clock pins over 60 ps of slew at the typical
+       corner (worst 78.7 ps)
+     - 2 port registers up to 110 ps from the mean; 15 clock pins (71.9 ps)
+   * - rtl
+     - passes (725 of 54,866 compare points on random cycles)
+     - 1,488 registers not shown equal
+   * - ir, routing
+     - not ended when this record was written
+     - 1.33% worst drop; 31 of 34 routing items fail
 
 Of the 275 hold misses at FF, 238 are scan hops into ``SI`` pins, 33 data
 inputs and 4 scan input ports; none is an SRAM input, where r18e had 63.
