@@ -176,7 +176,7 @@ fixed:
   runs the RTL bench without that option.
 - The AHB read path takes the held status words into `ahb_hrdata` in the
   cycle that the synchronized acknowledge is believed. It is bounded by
-  `set_max_delay`, and sign-off's crossing check (on r18's final
+  `set_max_delay`, and sign-off's crossing check (on r23's final
   netlist) accepts it as qualified data, which it checks by structure only.
 - The reset check runs on the synthesized netlist, because Icarus cannot
   compile the RTL.
@@ -191,7 +191,8 @@ fixed:
 - The shift constraints cut hold from the `hclk` flops to the core's scan
   flops' data inputs by name (`u_ahb` holds every `hclk` flop); a new `hclk`
   flop elsewhere would need the exception widened.
-- The ECO stage's own timing, read with the flow's constraints right after
-  its extraction, reported -54.5 ps after the swaps in r18e, where the finish
-  stage's extraction of the same database gives +0.3 ps; the cause has not
-  been found.
+- The ECO stage read its constraints before its parasitics until commit
+  `89c33f2`, and r23's ECO swapped cells against port budgets taken from the
+  placement estimate of the tree (-44.9 ps after its swaps, where the
+  finish stage gives -31.2 ps). With the new order, trial r31 agrees with
+  the finish stage within 0.1 ps; no full run has used it yet.
