@@ -101,9 +101,12 @@ table of the README and in ``signoff/pending``):
    * - rtl
      - passes (725 of 54,866 compare points on random cycles)
      - 1,488 registers not shown equal
-   * - ir, routing
+   * - ir
+     - 1.27% worst drop (VDD), 1.14% (VSS)
+     - 1.33%
+   * - routing
      - not ended when this record was written
-     - 1.33% worst drop; 31 of 34 routing items fail
+     - 31 of 34 routing items fail
 
 Of the 275 hold misses at FF, 238 are scan hops into ``SI`` pins, 33 data
 inputs and 4 scan input ports; none is an SRAM input, where r18e had 63.

@@ -20,10 +20,10 @@ with the own checks and the idle power record beside it. After the ECO the
 finish stage gives setup -31.2 ps on one endpoint and hold -35.2 ps at FF.
 Its sign-off run passes lock, design, size, bench, coverage, mutants,
 structure, crossings, placement, equiv, gatesim, grid, macros, power,
-parasitics, corners, exceptions, constrained and sdc, and the `rtl` check
-now pairs every register. It leaves drc, lvs, slack, electrical and clocks
-open, and the ir and routing checks had not ended when this was written,
-so r18's row for routing stands.
+parasitics, corners, exceptions, constrained, sdc and ir (1.27% worst
+drop), and the `rtl` check now pairs every register. It leaves drc, lvs,
+slack, electrical and clocks open, and the routing check had not ended when
+this was written, so r18's row for routing stands.
 Records r23 to r31 give the run and the trials beside it, and
 `signoff/pending` every miss with its figure.
 
@@ -64,7 +64,7 @@ SRAM on the east band.*
 | clock tree | insertion at most 300 ps at SS, skew at most 80 ps | on the routed design with extracted parasitics and derates, `clk` skew 162.8 ps (SS), 114.6 ps (typical), 93.3 ps (FF), insertion 657.6 ps at SS; `hclk` skew 24.5 ps, insertion 184.5 ps; after the repair stage 112.8 ps (SS) and 63.3 ps (FF), insertion 501.2 to 614.0 ps | `make own-checks` on r23's final database; run r23 |
 | idle standard-cell power | at most 15% of full load | 22.2% (10.9 of 49.2 mW) with extracted parasitics at the typical corner; idle clock 4.9 mW, registers 4.9 mW | `make idle-power` under `make signoff`, on r23's final database |
 | routing on M2 to M7 | no overflow | 0 overflow at global route, 24.19% of resources, 1,106,630 um; 33,359 violations after the detailed router's one pass | run r23 |
-| static IR drop | within 3% per rail | 1.33% worst drop (9.3 mV), from the sign-off run's own power; r23's ir check had not ended when this was written | sign-off run of r18 |
+| static IR drop | within 3% per rail | 1.27% worst drop on VDD (8.9 mV), 1.14% on VSS, from the sign-off run's own power | sign-off run of r23 |
 | DRC, LVS, equivalence | no class beyond a stock block's, clean, equal | after one router pass: DRC 15 rule classes beyond a stock block's in the 107 windows drawn, LVS 2,323 shorts (every other LVS item passes), equivalence and the `rtl` check pass | sign-off run of r23 |
 
 ## Using the repository
