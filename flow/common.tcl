@@ -135,9 +135,17 @@ proc pimc_report_timing {report label} {
   }
 }
 
-proc pimc_load {db} {
+# Read a stage's database, then its parasitics where a SPEF is given, then
+# the constraints, so that the port budgets count from the registers' mean
+# arrival on those parasitics.
+proc pimc_load {db {spef ""}} {
   pimc_read_libs
   read_db $::pimc(results)/$db
+  if {$spef ne ""} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+  }
   pimc_read_flow_sdc
   pimc_set_rc
   set_opt_config -sizing_leakage_limit $::pimc(sizing_leakage_limit)

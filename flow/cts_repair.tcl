@@ -175,7 +175,7 @@ unset_dont_use [get_lib_cells $::pimc(hold_cells)]
 # Repair the SRAMs' inputs with a larger hold margin, held as extra hold
 # uncertainty on their clock pins for the repair alone, because an SRAM's
 # clock wire comes out longer once routed than its estimate.
-set sram_clocks [lmap macro [dict values [pimc_srams $block]] {pimc_sta_pin [$macro findITerm clk]}]
+set sram_clocks [lmap macro [dict values $srams] {pimc_sta_pin [$macro findITerm clk]}]
 set_clock_uncertainty -hold $::pimc(sram_hold_uncertainty) $sram_clocks
 repair_timing -hold -hold_margin $::pimc(hold_margin)
 unset_clock_uncertainty -hold $sram_clocks

@@ -3,21 +3,12 @@
 source $::env(PIMC_ROOT)/flow/common.tcl
 set start [clock seconds]
 
-# load the routed design and its wires' parasitics, extracted in a session
-# of their own
+# load the routed design with its wires' parasitics, extracted in a session
+# of their own, ahead of the constraints
 set ::clock_tree_built 1
-pimc_read_libs
-read_db $::pimc(results)/5_route.odb
-pimc_set_rc
-foreach corner {slow fast} {
-  read_spef -corner $corner $::pimc(results)/5_2_eco_routed.spef
-}
+pimc_load 5_route.odb $::pimc(results)/5_2_eco_routed.spef
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 set block [ord::get_db_block]
-
-# Read the constraints once the wires are known, as the finish stage does,
-# so that the port budgets count from the registers' extracted mean arrival.
-pimc_read_flow_sdc
 
 set report [open $::pimc(reports)/5_2_eco_timing.txt w]
 pimc_report_timing $report "routed"
