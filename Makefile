@@ -3,7 +3,9 @@
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-NUM_CORES ?= 8
+# Placement and routing take 14 threads when the run has the machine alone.
+# The router's memory follows the routed share, not its threads (r40).
+NUM_CORES ?= 14
 
 # detailed-router passes; empty for the limit in flow/backend_settings.tcl
 ROUTE_PASSES ?=

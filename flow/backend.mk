@@ -42,7 +42,8 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.md5
 	$(TIMED) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
 
-# The detailed router's memory grows with its threads: 42 GB at eight.
+# The detailed router peaks at about 42 GB whatever its thread count, since
+# its memory grows with the routed share of the core (r40).
 ROUTE_CORES ?= $(NUM_CORES)
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.md5
