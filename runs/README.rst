@@ -411,6 +411,16 @@ at the fast corner.
      - 0 at global route (28.90%)
      - not run
      - not reported
+   * - r40
+     - 13d980c, the route stage on r32's global routes at 14 threads (trial)
+     - detailed route, stopped at a fifth of the first pass
+     - as r23
+     - not reported
+     - not reported
+     - not reported
+     - as r32
+     - not counted
+     - as r32
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
@@ -453,6 +463,6 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-netlist.rst``,
 ``r29-sram-hang-rounds.rst``, ``r30-bank-gates.rst``,
 ``r31-eco-constraint-order.rst``, ``r32-route-padding.rst``,
 ``r33-clock-tree.rst``, ``r34-scan-order.rst``, ``r35-placement-padding.rst``,
-``r36-scan-enable-chain.rst``, ``r37-changed-rtl.rst``, ``r38-bank-gates.rst``, and the
+``r36-scan-enable-chain.rst``, ``r37-changed-rtl.rst``, ``r38-bank-gates.rst``, ``r40-router-threads.rst``, and the
 mutant record ``m01-mutant-survivors.rst``. Run r07 (commit ``3d6d27e``) was stopped in global
 placement when r08 took its RTL with more fixes.
