@@ -73,6 +73,50 @@ for {set round 0} {$round < $rounds} {incr round} {
 }
 puts "flavour swaps done in [pimc_elapsed $step]"
 
+# Swap the cells of the failing hold paths at FF to their RVT twins, where
+# the pin's setup slack at SS covers the slower cell. New hold buffers would
+# need the router again, which takes longer than the whole stage.
+proc pimc_rvt_twin {name} {
+  if {[regexp {^(.*_ASAP7_75t)_(L|SL)$} $name -> base]} {
+    return ${base}_R
+  }
+  return ""
+}
+set step [clock seconds]
+set setup_guard 30
+for {set round 0} {$round < $rounds} {incr round} {
+  set ends [find_timing_paths -path_delay min -scenes fast -group_path_count $path_count \
+    -endpoint_path_count 1 -slack_max 0]
+  set failing [llength $ends]
+  set pins {}
+  foreach path_end $ends {
+    foreach point [get_property $path_end points] {
+      lappend pins [get_property $point pin]
+    }
+  }
+  set ends {}
+
+  set swaps [dict create]
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "output"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {[dict exists $swaps $inst]} continue
+    set twin [$db findMaster [pimc_rvt_twin [[$inst getMaster] getName]]]
+    if {$twin eq "NULL" || [get_property $pin slack_max] < $setup_guard} continue
+    dict set swaps $inst $twin
+  }
+  set count [dict size $swaps]
+  dict for {inst twin} $swaps {
+    $inst swapMaster $twin
+  }
+  puts [format "  hold round %d: %d failing endpoints, %d cells swapped, hold WNS %.1f ps" $round $failing $count \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+  if {$count == 0} break
+}
+puts "hold swaps done in [pimc_elapsed $step]"
+
 # count the swaps and stop on any change of outline
 set swapped 0
 foreach inst [$block getInsts] {
