@@ -617,6 +617,36 @@ the first edge of a core reset until the edge after the reset ends, so the slot
 state takes the reset one cycle after the rest of the sequencer. In that cycle
 every unit that reads the slot state is itself in reset.
 
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The plan's budget of 300 ps at SS was set for an LVT tree without gates.
+Port budgets count from the mean clock arrival at the registers (*Kamet-PIMC
+design review*, R13), so insertion delay is charged to no port. What it does
+charge is the enable of each clock gate. A gate's clock pin sees the edge
+earlier than its registers by the delay below the gate, and its enable,
+launched by registers at the mean arrival, must settle in the cycle less
+that delay.
+
+The gate levels that idle power needs put 300 ps out of reach. On the global
+routes of run r38 at SS, the clock port, its buffer and the trunk take 92 to
+141 ps to the three root gates, each gate level takes 27 to 38 ps, and the
+latest branch (the update lane, behind its root gate and a bank gate) needs
+eleven tree stages of 20 to 38 ps below the root gate. The tree builder pads
+every other branch to that branch, so that the registers see 480 to 560 ps.
+
+The budget is therefore taken from the root gates' enables, the paths whose
+delay below the gate grows with the insertion. Each comes from a register
+beside its gate (65 ps clock to output, one inverter of 19 ps) into the
+gate's 85 ps setup, with 30 ps of uncertainty, so the delay below a root
+gate may reach 1,000 - 30 - 169 = 801 ps, and the insertion about 890 ps,
+before the enable fails. The budget is 600 ps at SS, which keeps about
+290 ps of that path for the difference between global and detailed routes
+and for derates. Run r38 gives a slack of 389 to 437 ps on these enables
+with 560 ps of insertion. The bank gates' enables (the stall copies and the
+unit enables) see only the delay below their own gate, 60 to 150 ps, which
+the insertion does not change.
+
 Memories
 --------
 
@@ -800,9 +830,10 @@ command does not measure are checked by the project's own scripts
      - 4.0 ns, 120 ps, 10 ps
      - sign-off timing
    * - clock insertion delay at SS
-     - at most 300 ps
+     - at most 600 ps (*Insertion delay*)
      - ``scripts/clock_skew.tcl``
-   * - clock skew over all registers and SRAM clock pins, at every corner
+   * - clock skew over all registers and SRAM clock pins at the rising
+       edge, at every corner
      - at most 80 ps
      - ``scripts/clock_skew.tcl``
    * - SLVT cells

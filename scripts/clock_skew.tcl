@@ -15,7 +15,7 @@
 
 source [file join [file dirname [info script]] own_checks.tcl]
 set skew_limit 80.0
-set insertion_limit 300.0
+set insertion_limit 600.0
 set processes [dict create slow SS typical TT fast FF]
 set script [file normalize [info script]]
 
