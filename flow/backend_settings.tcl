@@ -17,9 +17,10 @@ set ::pimc(root_gate_cell) ICGx8DC_ASAP7_75t_L
 set ::pimc(clock_pad_buffer) BUFx4_ASAP7_75t_L
 
 # One pad buffer delays a group by about 30 ps at the slow corner. Balance the
-# groups into 60 ps, which leaves 20 ps of the skew limit to routing.
+# groups into 45 ps, because a window of 60 ps gave 92 ps at the rising edge
+# on the global routes, SRAMs included (r38).
 set ::pimc(clock_pad_delay) 30
-set ::pimc(balance_window) 60
+set ::pimc(balance_window) 45
 set ::pimc(balance_rounds) 2
 
 # SRAM clock pins. A history SRAM's pin arrived up to 80 ps after the driver
@@ -31,7 +32,7 @@ set ::pimc(hang_pin_delay) 80
 set ::pimc(hang_wire_delay) 1.0
 set ::pimc(hang_pad_delay) 33
 set ::pimc(hang_buffer) BUFx8_ASAP7_75t_L
-set ::pimc(max_insertion) 300
+set ::pimc(max_insertion) 600
 set ::pimc(max_skew) 80
 set ::pimc(max_clock_slew) 60
 

@@ -150,6 +150,9 @@ foreach pin $distant {
   insert_buffer -buffer_cell $::pimc(hang_buffer) -load_pins [list [$pin getName]] \
     -location [list [pimc_um $x] [pimc_um $y]] -buffer_name clkhang -net_name clkhang_net
 }
+
+# Pad each SRAM by the buffer count nearest its target, because a count
+# rounded down left them up to one buffer early (26 ps for H3 in r38).
 set hung 0
 for {set round 0} {$round < $::pimc(balance_rounds)} {incr round} {
   estimate_parasitics -placement
@@ -158,7 +161,7 @@ for {set round 0} {$round < $::pimc(balance_rounds)} {incr round} {
   dict for {key macro} $srams {
     set pin [$macro findITerm clk]
     set arrival [pimc_arrival [pimc_sta_pin $pin]]
-    set needed [expr {int(([dict get $targets $key] - $arrival) / $::pimc(hang_pad_delay))}]
+    set needed [expr {int(round(([dict get $targets $key] - $arrival) / $::pimc(hang_pad_delay)))}]
     puts [format "  %-2s %-44s round %d: %7.1f ps for %7.1f ps on %s" $key [$macro getName] $round \
       $arrival [dict get $targets $key] [[$pin getNet] getName]]
     if {$needed > 0} {
