@@ -421,6 +421,16 @@ at the fast corner.
      - as r32
      - not counted
      - as r32
+   * - r42
+     - b467f01's tree, balance window and SRAM pads on r41's placement (trial)
+     - global route with slew repair
+     - as r37
+     - -22.5 after the tree, -73.7 on the global routes
+     - -1.62 after the tree, -21.8 on the global routes
+     - +1.5 ps at FF after the tree (8,994 hold buffers), -5.8 ps (TNS -0.04 ns) on the global routes
+     - 0 at global route
+     - not run
+     - 28,249 after the repair (56%)
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
@@ -463,6 +473,6 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-netlist.rst``,
 ``r29-sram-hang-rounds.rst``, ``r30-bank-gates.rst``,
 ``r31-eco-constraint-order.rst``, ``r32-route-padding.rst``,
 ``r33-clock-tree.rst``, ``r34-scan-order.rst``, ``r35-placement-padding.rst``,
-``r36-scan-enable-chain.rst``, ``r37-changed-rtl.rst``, ``r38-bank-gates.rst``, ``r40-router-threads.rst``, and the
+``r36-scan-enable-chain.rst``, ``r37-changed-rtl.rst``, ``r38-bank-gates.rst``, ``r40-router-threads.rst``, ``r42-balance-window.rst``, and the
 mutant record ``m01-mutant-survivors.rst``. Run r07 (commit ``3d6d27e``) was stopped in global
 placement when r08 took its RTL with more fixes.
