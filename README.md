@@ -149,14 +149,17 @@ landing it passed in 1,168 s.
   global-route hold from -33.8 to -11.6 ps with no SI pin failing (trial
   r34), for 1,900 more hold buffers. 34 data inputs of the coefficient file
   still missed there by up to 10.6 ps.
-- Clock tree (r23): skew 162.8 ps at SS against 80 ps and insertion
-  657.6 ps against 300 ps on the routed design, and 70 clock pins up to
-  78.7 ps of slew at the typical corner. On the changed RTL, bank gates at
-  their sinks and split by location (trial r38) give 106.0 ps at SS,
-  71.1 ps typical and 66.7 ps at FF with 573.8 ps of insertion, on
-  global-route parasitics. A clock rule on M5 to M7 on top of that (trial
-  r33) gave far worse timing on the global routes, and was not taken. The
-  insertion budget of 300 ps has not been derived again.
+- Clock tree: r23's routed design misses skew (162.8 ps at SS against
+  80 ps) and has 70 clock pins up to 78.7 ps of slew at the typical corner.
+  On the changed RTL, bank gates at their sinks (trial r38), a balance
+  window of 45 ps and SRAM pads rounded to nearest (trial r42, commit
+  `32e4e3f`) give 65.2 ps at SS, 53.5 ps typical and 49.4 ps at FF with
+  558.3 ps of insertion, on global-route parasitics; no routed run has the
+  r42 tree yet. A clock rule on M5 to M7 (trial r33) gave far worse timing
+  on the global routes, and was not taken. The insertion budget is now
+  600 ps at SS, derived again in the specification (*Insertion delay*) from
+  the root gates' enables, because the two gate levels that idle power
+  needs put the plan's 300 ps out of reach.
 - `rtl` check (r23): every item passes, with one note. 725 of the 54,866
   compare points (the scanner lane's `square` registers among them) rest on
   20,000 random cycles rather than a proof. The check compares with
@@ -210,7 +213,14 @@ fixed:
   shift-mode hold is left to static timing. It simulates only the cells that
   reach clocks, the scan enable and the chains (`--full` takes all).
 - The skew check takes the late arrival with derates at every clock pin, so
-  its figure is about 5% pessimistic.
+  its figure is about 5% pessimistic. It measures every sink at the rising
+  edge. The lockup latches open on the falling edge, 15 to 64 ps after the
+  rising edge reaches their neighbours, and that arrival is reported beside
+  the verdict rather than judged.
+- The ECO mends hold only by swapping cells of the failing paths to RVT
+  where setup allows. It adds no hold buffers, because the router's pin
+  access on a routed database had not ended after 35 minutes in a trial,
+  so a miss larger than the swaps can take stays open.
 - The idle power record takes activity from a zero-delay simulation, so
   glitches are not counted.
 - The shift constraints cut hold from the `hclk` flops to the core's scan
