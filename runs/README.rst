@@ -421,6 +421,16 @@ at the fast corner.
      - as r32
      - not counted
      - as r32
+   * - r41
+     - 13d980c (make signoff in the cached build folder, 14 threads)
+     - detailed route, stopped 40% into its second pass
+     - 112,449
+     - -5.7 after placement, -22.3 after the tree, -73.6 on the global routes
+     - -1.49 after the tree, -22.9 on the global routes
+     - +1.0 ps at FF after the tree (8,854 hold buffers), -6.8 ps (TNS -0.03 ns) on the global routes
+     - 0 at global route (28.90%)
+     - 28,098 after the router's first pass
+     - 26,723 placed (53%)
    * - r42
      - b467f01's tree, balance window and SRAM pads on r41's placement (trial)
      - global route with slew repair
@@ -473,6 +483,7 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-netlist.rst``,
 ``r29-sram-hang-rounds.rst``, ``r30-bank-gates.rst``,
 ``r31-eco-constraint-order.rst``, ``r32-route-padding.rst``,
 ``r33-clock-tree.rst``, ``r34-scan-order.rst``, ``r35-placement-padding.rst``,
-``r36-scan-enable-chain.rst``, ``r37-changed-rtl.rst``, ``r38-bank-gates.rst``, ``r40-router-threads.rst``, ``r42-balance-window.rst``, and the
+``r36-scan-enable-chain.rst``, ``r37-changed-rtl.rst``, ``r38-bank-gates.rst``, ``r40-router-threads.rst``, ``r41-router-passes.rst``,
+``r42-balance-window.rst``, and the
 mutant record ``m01-mutant-survivors.rst``. Run r07 (commit ``3d6d27e``) was stopped in global
 placement when r08 took its RTL with more fixes.
