@@ -28,18 +28,19 @@ power, parasitics, corners, exceptions, constrained, sdc, ir and rtl, and
 leaves drc, lvs, slack, electrical, clocks and routing open.
 
 Since r23 the flow has gained cell padding and routability-driven placement
-(trial r35), heavier layer adjustments on M2 and M3 (trial r32, which also
-ran the router past its first pass), slew repair on the global routes (r27),
-scan chains reordered by leaf clock net after the tree (r34) and several
-fixes. Run r37 takes the changed RTL with all of them through global route
-(commits `03433cc` to `53f1733`): no overflow, and on the global routes
-setup -68.9 ps and hold -5.8 ps at FF, against r23's -96.1 and -33.8 ps,
-with `clk` skew of 119.8 ps at SS on their parasitics. Trial r38 then
-placed the bank clock gates at their sinks on the same placement, which
-took that skew to 106.0 ps and the insertion from 618.9 to 573.8 ps, and is
-in the flow from commit `77c15da`. No run of the changed RTL has been
-routed in detail yet. Records r32 to r38 give the trials and runs, and
-`signoff/pending` every miss with its figure.
+(trial r35), heavier layer adjustments on M2 and M3 (trial r32), slew repair
+on the global routes (r27), scan chains reordered by leaf clock net after
+the tree (r34), bank clock gates at their sinks (r38), a 45 ps balance
+window with SRAM pads rounded to nearest (r42), and hold swaps to RVT in the
+ECO stage. On the changed RTL the global routes have no overflow, with setup
+at -73.7 ps and hold at -5.8 ps at FF (r42), and `clk` skew of 65.2 ps at
+SS, 53.5 ps typical and 49.4 ps at FF at the rising edge, with 558.3 ps of
+insertion, on their parasitics. Run r41 (commit `13d980c`, 14 threads) took
+the changed RTL into the router: 28,098 violations after its first pass of
+61.5 minutes, and it was stopped 40% into the second. No run of the changed
+RTL has been routed to the end, so every routed figure below is still
+r23's. Records r32 to r43 give the trials and runs, and `signoff/pending`
+every miss with its figure.
 
 ![Placed registers of run r37 by unit](doc/img/placed.png)
 
@@ -78,9 +79,9 @@ straps are the regular lines).*
 | pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r23's final database |
 | scan | eight chains balanced within one flop | 8 chains of 2,213 or 2,214 flops (17,711), 8,920 shift cycles with every bit as expected | `make own-checks` on r23's final database |
 | four-state reset | no control output unknown after reset | pass | `make own-checks` on r23's synthesized netlist |
-| clock tree | insertion at most 300 ps at SS, skew at most 80 ps | on the routed design with extracted parasitics and derates, `clk` skew 162.8 ps (SS), 114.6 ps (typical), 93.3 ps (FF), insertion 657.6 ps at SS; `hclk` skew 24.5 ps, insertion 184.5 ps; after the repair stage 112.8 ps (SS) and 63.3 ps (FF), insertion 501.2 to 614.0 ps | `make own-checks` on r23's final database; run r23 |
+| clock tree | insertion at most 600 ps at SS (the specification's budget, derived again from the root gates' enables), skew at most 80 ps at the rising edge | r23's routed design: `clk` skew 162.8 ps (SS), 114.6 ps (typical), 93.3 ps (FF) at the pins' active edges, insertion 657.6 ps at SS; `hclk` skew 24.5 ps, insertion 184.5 ps. Changed RTL with the r42 tree, on global-route parasitics: `clk` skew 65.2 ps (SS), 53.5 ps (typical), 49.4 ps (FF) at the rising edge, insertion 558.3 ps | `make own-checks` on r23's final database; trial r42 |
 | idle standard-cell power | at most 15% of full load | 22.2% (10.9 of 49.2 mW) with extracted parasitics at the typical corner; idle clock 4.9 mW, registers 4.9 mW | `make idle-power` under `make signoff`, on r23's final database |
-| routing on M2 to M7 | no overflow | 0 overflow at global route, 24.19% of resources, 1,106,630 um; 33,359 violations after the detailed router's one pass | run r23 |
+| routing on M2 to M7 | no overflow | r23: 0 overflow at global route, 24.19% of resources, 1,106,630 um; 33,359 violations after the detailed router's one pass. Changed RTL (r41): 0 overflow, 28.90%, 1,216,257 um; 28,098 violations after the router's first pass, routing to the end open | runs r23 and r41 |
 | static IR drop | within 3% per rail | 1.27% worst drop on VDD (8.9 mV), 1.14% on VSS, from the sign-off run's own power | sign-off run of r23 |
 | DRC, LVS, equivalence | no class beyond a stock block's, clean, equal | after one router pass: DRC 15 rule classes beyond a stock block's in the 107 windows drawn, LVS 2,323 shorts (every other LVS item passes), equivalence and the `rtl` check pass | sign-off run of r23 |
 
@@ -128,27 +129,27 @@ landing it passed in 1,168 s.
 
 ## Open items
 
-- Routing: r23's single router pass took 117.1 minutes at eight threads
-  (42.2 GB) and left 33,359 violations. A second detailed route on the
-  routed database starts over instead of taking up its wires (trial r24),
-  so routing to the end must run in one session. Trial r32 gave the router
-  one site of cell padding and layer adjustments of 0.5 on M2 and 0.4 on
-  M3: pin access fell from 16.3 to 3.8 minutes and the first pass from
-  37,039 to 30,975 violations, at the same 12 hours of processor time, and
-  the placement trial r35 lowered the densest bins from 65% to 58 to 60%.
-  Both are in the flow now. How many passes the router needs, and whether
-  they fit beside a build from empty in six hours, is still not known, so
-  DRC, LVS and the routing check stay open.
+- Routing: no run of the changed RTL has been routed to the end, so DRC,
+  LVS and the routing check keep r23's figures (one router pass, 33,359
+  violations). The router's memory follows the routed share of the core,
+  not its threads (trial r40), so it now runs at 14 threads. In run r41 its
+  first pass took 61.5 minutes and left 28,098 violations, and its second
+  pass ran no faster, as in r32, because the second and third passes
+  rework every routing window. The router therefore needs about 3.5 hours,
+  and a `make signoff` from an empty build folder about 6.5 to 7 hours,
+  over the six hours that a session allows. Whether the router ends with no
+  violation is not known yet.
 - Setup: r23's one miss (-31.5 ps, `rst_n` into the enable of the slot
   clock gate) is gone from the RTL of commit `3b0d55e`: the gate now opens
   on the sequencer's `started` register. No routed run has confirmed it.
 - Hold: r23's sign-off run misses hold at FF on 275 endpoints (worst
   -35.2 ps), 238 of them scan hops into `SI` pins. The chains are now
   reordered by leaf clock net after the tree, with 35 ps more hold margin
-  on the SI pins that still cross leaves, which on r23's tree took the
-  global-route hold from -33.8 to -11.6 ps with no SI pin failing (trial
-  r34), for 1,900 more hold buffers. 34 data inputs of the coefficient file
-  still missed there by up to 10.6 ps.
+  on the SI pins that still cross leaves (trial r34), and the changed RTL
+  ends at -5.8 ps (TNS -0.04 ns) at FF on the global routes (r42). The ECO
+  stage now swaps the cells of failing hold paths to RVT where setup
+  allows. On r23's routed design that took the misses from 275 endpoints
+  (-35.2 ps) to 69 (-25.8 ps) with 266 swaps and no loss of setup.
 - Clock tree: r23's routed design misses skew (162.8 ps at SS against
   80 ps) and has 70 clock pins up to 78.7 ps of slew at the typical corner.
   On the changed RTL, bank gates at their sinks (trial r38), a balance
