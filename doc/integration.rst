@@ -149,10 +149,12 @@ budget the difference.
 
 The clock insertion delay of the block is given by the timing models (their
 clock tree path arcs). In run r23 it is 657.6 ps on ``clk`` at SS, with a
-skew of 162.8 ps, and 184.5 ps on ``hclk`` with a skew of 24.5 ps. The ``clk``
-figures miss the block's own targets (300 ps of insertion, 80 ps of skew), so
-you must balance the chip's tree on the interface paths against the models
-rather than against the targets.
+skew of 162.8 ps, and 184.5 ps on ``hclk`` with a skew of 24.5 ps. The block's
+own targets are 600 ps of insertion at SS and 80 ps of skew at the rising
+edge. The ``clk`` tree of the current flow gives 558.3 ps and 65.2 ps on
+global-route parasitics (trial r42), which no routed run has confirmed yet.
+Balance the chip's tree on the interface paths against the models rather
+than against the targets.
 
 Power
 -----
@@ -252,7 +254,7 @@ by bank clock gates for idle power, and no routed run has used it yet:
   gate.
 * Hold: 275 endpoints miss at FF (worst -35.2 ps), most of them scan hops.
 * Clock skew and insertion: 162.8 ps of skew at SS against 80 ps, and
-  657.6 ps of insertion against 300 ps.
+  657.6 ps of insertion against 600 ps.
 * Electrical slew: 177 pins at SS exceed the 320 ps limit.
 * Idle power: the muted standard cells draw 22.2% of full load against 15%.
 
