@@ -218,6 +218,13 @@ fixed:
   edge. The lockup latches open on the falling edge, 15 to 64 ps after the
   rising edge reaches their neighbours, and that arrival is reported beside
   the verdict rather than judged.
+- The scan reorder after the tree reads the chain file that it rewrites.
+  When `make` restarts at the tree, the reorder therefore starts from its
+  own earlier order rather than from the stitched one. Membership of each
+  chain is the same either way and the order is rebuilt from the tree, so
+  only ties between equally near flops can differ from a run from empty.
+  Global placement writing the stitched chains to a file of their own
+  would end it, at the cost of restarting the flow at global placement.
 - The ECO mends hold only by swapping cells of the failing paths to RVT
   where setup allows. It adds no hold buffers, because the router's pin
   access on a routed database had not ended after 35 minutes in a trial,
