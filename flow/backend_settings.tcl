@@ -6,6 +6,10 @@ set ::pimc(clock_layer) M5
 # (um), and place each copy at its cluster's centre, because a gate far from
 # its sinks took over 100 ps on its wire at SS (r30).
 set ::pimc(bank_cluster_span) 50
+
+# Move a leaf buffer more than this (um, Manhattan) from the centre of its
+# registers onto that centre.
+set ::pimc(leaf_buffer_span) 20
 set ::pimc(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set ::pimc(clock_root_buffer) BUFx16f_ASAP7_75t_L
 

@@ -293,6 +293,39 @@ proc pimc_place_bank_gates {block span} {
   return $copies
 }
 
+# Move a leaf buffer that stands far from the registers it drives to their
+# centre, because the wire to them then sets their clock slew. Returns the
+# number of buffers moved.
+proc pimc_centre_leaf_buffers {block span} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![pimc_is_buffer $inst]} continue
+    set output [[pimc_pin $inst output] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set loads [pimc_loads $output]
+    if {[llength $loads] == 0} continue
+    set leaf 1
+    foreach iterm $loads {
+      if {![regexp {^(DFF|SDF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {!$leaf} continue
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [[pimc_pin $inst output] getAvgXY] ok driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= [pimc_dbu $span]} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  return $moved
+}
+
 # Move the buffers that the tree builder strings in front of a root gate to
 # the gate's output, so that the delay that balances the branches stops with
 # the gate. A buffer counts when its net feeds nothing else.

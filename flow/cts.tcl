@@ -64,6 +64,12 @@ clock_tree_synthesis -buf_list $::pimc(clock_buffers) -root_buf $::pimc(clock_ro
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# Move leaf buffers to their registers where the builder left them far
+# away. One stood 40 um from its seven registers, whose clock pins then saw
+# 66 ps of slew at the typical corner on the global routes (r42).
+set centred [pimc_centre_leaf_buffers $block $::pimc(leaf_buffer_span)]
+puts "leaf buffers moved to their registers: $centred"
+
 # Legalize the tree's buffers before they are used as places to pad, because
 # the builder can put one outside the core beside an edge (r37).
 detailed_placement
