@@ -441,6 +441,16 @@ at the fast corner.
      - 0 at global route
      - not run
      - 28,249 after the repair (56%)
+   * - r43
+     - f8df0bd, make to the global routes in a copy of r41's build folder
+     - global route with slew repair
+     - as r37
+     - -25.6 after the tree, -79.7 on the global routes
+     - -1.72 after the tree, -21.3 on the global routes
+     - +1.5 ps at FF after the tree (9,020 hold buffers), -8.6 ps (TNS -0.14 ns) on the global routes
+     - 0 at global route (28.78%)
+     - not run
+     - not reported
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
@@ -484,6 +494,6 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-netlist.rst``,
 ``r31-eco-constraint-order.rst``, ``r32-route-padding.rst``,
 ``r33-clock-tree.rst``, ``r34-scan-order.rst``, ``r35-placement-padding.rst``,
 ``r36-scan-enable-chain.rst``, ``r37-changed-rtl.rst``, ``r38-bank-gates.rst``, ``r40-router-threads.rst``, ``r41-router-passes.rst``,
-``r42-balance-window.rst``, and the
+``r42-balance-window.rst``, ``r43-leaf-buffers.rst``, and the
 mutant record ``m01-mutant-survivors.rst``. Run r07 (commit ``3d6d27e``) was stopped in global
 placement when r08 took its RTL with more fixes.
