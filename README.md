@@ -31,11 +31,14 @@ Since r23 the flow has gained cell padding and routability-driven placement
 (trial r35), heavier layer adjustments on M2 and M3 (trial r32), slew repair
 on the global routes (r27), scan chains reordered by leaf clock net after
 the tree (r34), bank clock gates at their sinks (r38), a 45 ps balance
-window with SRAM pads rounded to nearest (r42), and hold swaps to RVT in the
-ECO stage. On the changed RTL the global routes have no overflow, with setup
-at -73.7 ps and hold at -5.8 ps at FF (r42), and `clk` skew of 65.2 ps at
-SS, 53.5 ps typical and 49.4 ps at FF at the rising edge, with 558.3 ps of
-insertion, on their parasitics. Run r41 (commit `13d980c`, 14 threads) took
+window with SRAM pads rounded to nearest (r42), leaf clock buffers moved to
+their registers (r43), and hold swaps to RVT in the ECO stage. On the
+changed RTL, run r43 (commit `f8df0bd`) gives global routes with no
+overflow, setup at -79.7 ps and hold at -8.6 ps at FF, and, on their
+parasitics, `clk` skew of 69.8 ps at SS, 56.8 ps typical and 52.8 ps at FF
+at the rising edge with 559.5 ps of insertion and no clock pin over 60 ps
+of slew. Idle power on its repaired tree is 13.4% of full load with
+placement parasitics. Run r41 (commit `13d980c`, 14 threads) took
 the changed RTL into the router: 28,098 violations after its first pass of
 61.5 minutes, and it was stopped 40% into the second. No run of the changed
 RTL has been routed to the end, so every routed figure below is still
@@ -80,7 +83,7 @@ straps are the regular lines).*
 | scan | eight chains balanced within one flop | 8 chains of 2,213 or 2,214 flops (17,711), 8,920 shift cycles with every bit as expected | `make own-checks` on r23's final database |
 | four-state reset | no control output unknown after reset | pass | `make own-checks` on r23's synthesized netlist |
 | clock tree | insertion at most 600 ps at SS (the specification's budget, derived again from the root gates' enables), skew at most 80 ps at the rising edge | r23's routed design: `clk` skew 162.8 ps (SS), 114.6 ps (typical), 93.3 ps (FF) at the pins' active edges, insertion 657.6 ps at SS; `hclk` skew 24.5 ps, insertion 184.5 ps. Changed RTL with the r42 tree, on global-route parasitics: `clk` skew 65.2 ps (SS), 53.5 ps (typical), 49.4 ps (FF) at the rising edge, insertion 558.3 ps | `make own-checks` on r23's final database; trial r42 |
-| idle standard-cell power | at most 15% of full load | 22.2% (10.9 of 49.2 mW) with extracted parasitics at the typical corner; idle clock 4.9 mW, registers 4.9 mW | `make idle-power` under `make signoff`, on r23's final database |
+| idle standard-cell power | at most 15% of full load | r23's routed design: 22.2% (10.9 of 49.2 mW) with extracted parasitics at the typical corner; idle clock 4.9 mW, registers 4.9 mW. Changed RTL, r43's repaired tree with placement parasitics: 13.4% (7.305 of 54.365 mW), idle clock 3.774 mW, registers 1.737 mW (an estimate) | `make idle-power` under `make signoff` on r23's final database; `scripts/idle_power.py --odb` on r43's `4_cts.odb` |
 | routing on M2 to M7 | no overflow | r23: 0 overflow at global route, 24.19% of resources, 1,106,630 um; 33,359 violations after the detailed router's one pass. Changed RTL (r41): 0 overflow, 28.90%, 1,216,257 um; 28,098 violations after the router's first pass, routing to the end open | runs r23 and r41 |
 | static IR drop | within 3% per rail | 1.27% worst drop on VDD (8.9 mV), 1.14% on VSS, from the sign-off run's own power | sign-off run of r23 |
 | DRC, LVS, equivalence | no class beyond a stock block's, clean, equal | after one router pass: DRC 15 rule classes beyond a stock block's in the 107 windows drawn, LVS 2,323 shorts (every other LVS item passes), equivalence and the `rtl` check pass | sign-off run of r23 |
@@ -171,9 +174,9 @@ landing it passed in 1,168 s.
   run has used it yet.
 - Idle power: 22.2% of full load on r23's routed design against 15%. The
   RTL of commit `3b0d55e` holds the receive path and the configuration unit
-  by bank clock gates, which takes the always-on branch from 3,035 sinks to
-  304 by RTL count, and the design review of that change estimates 15.0%
-  before any saving in the tree. No routed run has measured it.
+  by bank clock gates, and on r43's repaired tree `make idle-power` gives
+  13.4% (7.305 of 54.365 mW) at the typical corner with placement
+  parasitics. No routed, extracted run has measured it yet.
 - Hand-off views: `views/` holds r23's abstract and timing models. The
   changed RTL changes them, so sign-off's `rebuilt` check fails until the
   views are taken from a run of the current commit.
