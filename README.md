@@ -82,7 +82,7 @@ straps are the regular lines).*
 | pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r23's final database |
 | scan | eight chains balanced within one flop | 8 chains of 2,213 or 2,214 flops (17,711), 8,920 shift cycles with every bit as expected | `make own-checks` on r23's final database |
 | four-state reset | no control output unknown after reset | pass | `make own-checks` on r23's synthesized netlist |
-| clock tree | insertion at most 600 ps at SS (the specification's budget, derived again from the root gates' enables), skew at most 80 ps at the rising edge | r23's routed design: `clk` skew 162.8 ps (SS), 114.6 ps (typical), 93.3 ps (FF) at the pins' active edges, insertion 657.6 ps at SS; `hclk` skew 24.5 ps, insertion 184.5 ps. Changed RTL with the r42 tree, on global-route parasitics: `clk` skew 65.2 ps (SS), 53.5 ps (typical), 49.4 ps (FF) at the rising edge, insertion 558.3 ps | `make own-checks` on r23's final database; trial r42 |
+| clock tree | insertion at most 600 ps at SS (the specification's budget, derived again from the root gates' enables), skew at most 80 ps at the rising edge | r23's routed design: `clk` skew 162.8 ps (SS), 114.6 ps (typical), 93.3 ps (FF) at the pins' active edges, insertion 657.6 ps at SS; `hclk` skew 24.5 ps, insertion 184.5 ps. Changed RTL with the r43 tree, on global-route parasitics: `clk` skew 69.8 ps (SS), 56.8 ps (typical), 52.8 ps (FF) at the rising edge, insertion 559.5 ps, no clock pin over 60 ps of slew at typical (worst 45.4 ps) | `make own-checks` on r23's final database; `scripts/clock_skew.tcl` on run r43's global routes |
 | idle standard-cell power | at most 15% of full load | r23's routed design: 22.2% (10.9 of 49.2 mW) with extracted parasitics at the typical corner; idle clock 4.9 mW, registers 4.9 mW. Changed RTL, r43's repaired tree with placement parasitics: 13.4% (7.305 of 54.365 mW), idle clock 3.774 mW, registers 1.737 mW (an estimate) | `make idle-power` under `make signoff` on r23's final database; `scripts/idle_power.py --odb` on r43's `4_cts.odb` |
 | routing on M2 to M7 | no overflow | r23: 0 overflow at global route, 24.19% of resources, 1,106,630 um; 33,359 violations after the detailed router's one pass. Changed RTL (r41): 0 overflow, 28.90%, 1,216,257 um; 28,098 violations after the router's first pass, routing to the end open | runs r23 and r41 |
 | static IR drop | within 3% per rail | 1.27% worst drop on VDD (8.9 mV), 1.14% on VSS, from the sign-off run's own power | sign-off run of r23 |
@@ -157,9 +157,10 @@ landing it passed in 1,168 s.
   80 ps) and has 70 clock pins up to 78.7 ps of slew at the typical corner.
   On the changed RTL, bank gates at their sinks (trial r38), a balance
   window of 45 ps and SRAM pads rounded to nearest (trial r42, commit
-  `32e4e3f`) give 65.2 ps at SS, 53.5 ps typical and 49.4 ps at FF with
-  558.3 ps of insertion, on global-route parasitics; no routed run has the
-  r42 tree yet. A clock rule on M5 to M7 (trial r33) gave far worse timing
+  `32e4e3f`) and leaf buffers moved to their registers (run r43, commit
+  `f8df0bd`) give 69.8 ps at SS, 56.8 ps typical and 52.8 ps at FF with
+  559.5 ps of insertion and no clock pin over 60 ps, on global-route
+  parasitics; no routed run has this tree yet. A clock rule on M5 to M7 (trial r33) gave far worse timing
   on the global routes, and was not taken. The insertion budget is now
   600 ps at SS, derived again in the specification (*Insertion delay*) from
   the root gates' enables, because the two gate levels that idle power
