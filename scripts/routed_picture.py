@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+# Routed picture without the supply grid
+"""Draw a routed DEF with the signal and clock wires of M2 to M7, each layer in
+a colour of its own, and every SRAM outlined. The supply rails and straps
+(special nets) and the cells are left out, so that the routing can be judged.
+Run with a Python that has the klayout module:
+
+    $PYTHON_EXE scripts/routed_picture.py build/.../6_final.def doc/img/routed.png
+"""
+import glob
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+LAYERS = [
+    ("M2", "#a0a0a0"),
+    ("M3", "#e0b040"),
+    ("M4", "#3060c0"),
+    ("M5", "#30a050"),
+    ("M6", "#d08020"),
+    ("M7", "#c03030"),
+]
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: routed_picture.py ROUTED.def OUT.png")
+    def_path, png_path = sys.argv[1:]
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+
+    # technology, cell and SRAM abstracts
+    lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+    lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+    lefs += sorted(glob.glob(os.path.join(platform, "lef", "fakeram*.lef")))
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = lefs
+    config.macro_resolution_mode = 1
+    config.produce_special_routing = False
+    options.lefdef_config = config
+
+    # read the routed design
+    print(f"routed picture: reading {def_path}")
+    source = db.Layout()
+    source.read(def_path, options)
+    top = source.top_cell()
+
+    # Copy the wires of the top cell and the SRAM outlines into a layout of
+    # their own, because the cells would otherwise be drawn as frames.
+    layout = db.Layout()
+    layout.dbu = source.dbu
+    picture = layout.create_cell("pimc")
+    targets = {}
+    for index in source.layer_indexes():
+        name = source.get_info(index).name
+        if name in dict(LAYERS):
+            target = layout.layer(len(targets) + 1, 0)
+            picture.shapes(target).insert(top.shapes(index))
+            targets[name] = target
+    if not targets:
+        sys.exit("routed picture: no routing layer found in the DEF")
+    sram_layer = layout.layer(100, 0)
+    srams = 0
+    for instance in top.each_inst():
+        if instance.cell.name.startswith("fakeram"):
+            picture.shapes(sram_layer).insert(instance.bbox())
+            srams += 1
+    outline_layer = layout.layer(101, 0)
+    picture.shapes(outline_layer).insert(top.bbox())
+
+    # draw
+    view = lay.LayoutView()
+    cellview = view.create_layout(False)
+    view.active_cellview_index = cellview
+    view.active_cellview().layout().assign(layout)
+    view.active_cellview().cell_name = "pimc"
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+
+    def add(layer_index, colour, frame, dither):
+        properties = lay.LayerPropertiesNode()
+        properties.source_layer = layout.get_info(layer_index).layer
+        properties.source_datatype = 0
+        properties.fill_color = int(colour[1:], 16)
+        properties.frame_color = int(frame[1:], 16)
+        properties.dither_pattern = dither
+        properties.width = 1
+        view.insert_layer(view.end_layers(), properties)
+
+    colours = dict(LAYERS)
+    for name, _ in LAYERS:
+        if name in targets:
+            add(targets[name], colours[name], colours[name], 0)
+    add(sram_layer, "#ffffff", "#000000", 1)
+    add(outline_layer, "#ffffff", "#000000", 1)
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image(png_path, 900, 600)
+    print(f"routed picture: {len(targets)} routing layers, {srams} SRAMs, wrote {png_path}")
+
+
+if __name__ == "__main__":
+    main()

@@ -59,9 +59,11 @@ in the west gap that the plan gives it.*
 
 ![Routed design, run r23](doc/img/routed.png)
 
-*Routed design of run r23 after one router pass, drawn by the finish stage
-(`flow/finish.tcl`): M4 blue, M5 green, M6 orange, M7 red (the supply
-straps are the regular lines).*
+*Signal and clock wires of run r23 after one router pass (the frozen RTL),
+drawn by `scripts/routed_picture.py` from the final DEF with the supply
+rails and straps left out: M2 grey, M3 yellow, M4 blue, M5 green, M6
+orange, M7 red, SRAMs outlined. No run of the changed RTL has been routed
+to the end yet.*
 
 ## Targets and results
 
@@ -109,6 +111,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3.
 | `make signoff` | everything from the sources to the GDS and the views, then `signoff run signoff/pimc.toml --record` with the own checks and the idle power record beside it; `ROUTE_PASSES=1` stops the detailed router after one pass, `GRT_SETUP_REPAIR=1` repairs setup on the global routes (about 50 minutes), `ROUTE_CORES` sets the detailed router's threads |
 | `make idle-power` | standard-cell power with the carrier muted against the sustained workload, on a netlist from the latest database, written to `doc/idle_power.rst` as well; `RUN_NAME` names the run there (the commit by default) |
 | `$PYTHON_EXE scripts/placement_picture.py DEF PNG` | the placement picture above, from a placed DEF (`3_place.def`), with a Python that has the klayout module |
+| `$PYTHON_EXE scripts/routed_picture.py DEF PNG` | the routed picture above, from a routed DEF (`6_final.def`), without the supply grid |
 | `make idle-power-document` | `doc/idle_power.rst` again from the figures that the last `make idle-power` left, without simulating |
 
 Results go to `build/`, which you can make a link to a cache folder. Every
