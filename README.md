@@ -117,7 +117,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3.
 Results go to `build/`, which you can make a link to a cache folder. Every
 stage restarts when the content of its inputs changes. `make -j3 signoff`
 writes the three timing views side by side. CI runs `make ci`; at the last
-landing it passed in 1,168 s.
+landing it passed in 982 s.
 
 ## Documents
 
