@@ -451,6 +451,16 @@ at the fast corner.
      - 0 at global route (28.78%)
      - not run
      - not reported
+   * - r44
+     - f0f18f8 (make signoff on r43's build folder, 14 threads)
+     - detailed route, stopped after its first pass
+     - as r37
+     - as r43
+     - as r43
+     - as r43
+     - as r43
+     - 28,279 after the router's first pass
+     - as r43
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone

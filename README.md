@@ -40,7 +40,9 @@ at the rising edge with 559.5 ps of insertion and no clock pin over 60 ps
 of slew. Idle power on its repaired tree is 13.4% of full load with
 placement parasitics. Run r41 (commit `13d980c`, 14 threads) took
 the changed RTL into the router: 28,098 violations after its first pass of
-61.5 minutes, and it was stopped 40% into the second. No run of the changed
+61.5 minutes, and it was stopped 40% into the second. Run r44 resumed
+`make signoff` on r43's global routes and reached 28,279 violations after
+the first pass before it was stopped. No run of the changed
 RTL has been routed to the end, so every routed figure below is still
 r23's. Records r32 to r43 give the trials and runs, and `signoff/pending`
 every miss with its figure.
