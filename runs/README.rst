@@ -452,7 +452,7 @@ at the fast corner.
      - not run
      - not reported
    * - r44
-     - f0f18f8 (make signoff on r43's build folder, 14 threads)
+     - 832e951 (make signoff on r43's build folder, 14 threads)
      - detailed route, stopped after its first pass
      - as r37
      - as r43

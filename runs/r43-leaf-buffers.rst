@@ -60,7 +60,7 @@ gave 22.2%. It is an estimate until a routed, extracted run repeats it.
 The change is taken into the flow. These figures rest on global-route and
 placement parasitics.
 
-Run r44 is ``make signoff`` at commit ``f0f18f8`` on this build folder. It
+Run r44 is ``make signoff`` at commit ``832e951`` on this build folder. It
 started at the route stage, since every earlier stage's inputs were
 unchanged, and was stopped after the router's first pass when the session
 ended: 28,279 violations in 60.8 minutes (13 h 19 min of processor time,
