@@ -11,7 +11,8 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+import layout_picture
 
 UNITS = [
     ("g_scan", "scanner lane", "#1f77b4"),
@@ -111,34 +112,11 @@ def main():
         print(f"placement picture: {label} ({prefix}) {count} cells")
 
     # draw
-    view = lay.LayoutView()
-    index = view.create_layout(False)
-    view.active_cellview_index = index
-    view.active_cellview().layout().assign(layout)
-    view.active_cellview().cell_name = "pimc"
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-font", "0")
-    view.set_config("default-text-size", "10")
-
-    def add(layer_index, colour, frame, dither):
-        properties = lay.LayerPropertiesNode()
-        properties.source_layer = layout.get_info(layer_index).layer
-        properties.source_datatype = 0
-        properties.fill_color = int(colour[1:], 16)
-        properties.frame_color = int(frame[1:], 16)
-        properties.dither_pattern = dither
-        properties.width = 1
-        view.insert_layer(view.end_layers(), properties)
-
-    for (_, _, colour), layer_index in zip(UNITS, unit_layers):
-        add(layer_index, colour, colour, 0)
-    add(sram_layer, "#ffffff", "#000000", 1)
-    add(outline_layer, "#ffffff", "#000000", 1)
-    add(label_layer, "#000000", "#000000", 0)
-    view.max_hier()
-    view.zoom_fit()
-    view.save_image(png_path, 1500, 1000)
+    shown = [(layer_index, colour, colour, 0) for (_, _, colour), layer_index in zip(UNITS, unit_layers)]
+    shown += [(sram_layer, "#ffffff", "#000000", 1), (outline_layer, "#ffffff", "#000000", 1),
+              (label_layer, "#000000", "#000000", 0)]
+    layout_picture.save(layout, shown, png_path, 1500, 1000,
+                        [("text-font", "0"), ("default-text-size", "10")])
     print(f"placement picture: wrote {png_path}")
 
 

@@ -12,7 +12,8 @@ import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+import layout_picture
 
 LAYERS = [
     ("M2", "#a0a0a0"),
@@ -22,6 +23,7 @@ LAYERS = [
     ("M6", "#d08020"),
     ("M7", "#c03030"),
 ]
+COLOURS = dict(LAYERS)
 
 
 def main():
@@ -55,7 +57,7 @@ def main():
     targets = {}
     for index in source.layer_indexes():
         name = source.get_info(index).name
-        if name in dict(LAYERS):
+        if name in COLOURS:
             target = layout.layer(len(targets) + 1, 0)
             picture.shapes(target).insert(top.shapes(index))
             targets[name] = target
@@ -71,33 +73,9 @@ def main():
     picture.shapes(outline_layer).insert(top.bbox())
 
     # draw
-    view = lay.LayoutView()
-    cellview = view.create_layout(False)
-    view.active_cellview_index = cellview
-    view.active_cellview().layout().assign(layout)
-    view.active_cellview().cell_name = "pimc"
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-
-    def add(layer_index, colour, frame, dither):
-        properties = lay.LayerPropertiesNode()
-        properties.source_layer = layout.get_info(layer_index).layer
-        properties.source_datatype = 0
-        properties.fill_color = int(colour[1:], 16)
-        properties.frame_color = int(frame[1:], 16)
-        properties.dither_pattern = dither
-        properties.width = 1
-        view.insert_layer(view.end_layers(), properties)
-
-    colours = dict(LAYERS)
-    for name, _ in LAYERS:
-        if name in targets:
-            add(targets[name], colours[name], colours[name], 0)
-    add(sram_layer, "#ffffff", "#000000", 1)
-    add(outline_layer, "#ffffff", "#000000", 1)
-    view.max_hier()
-    view.zoom_fit()
-    view.save_image(png_path, 900, 600)
+    shown = [(targets[name], colour, colour, 0) for name, colour in LAYERS if name in targets]
+    shown += [(sram_layer, "#ffffff", "#000000", 1), (outline_layer, "#ffffff", "#000000", 1)]
+    layout_picture.save(layout, shown, png_path, 900, 600)
     print(f"routed picture: {len(targets)} routing layers, {srams} SRAMs, wrote {png_path}")
 
 
