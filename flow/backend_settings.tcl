@@ -58,6 +58,13 @@ set ::pimc(hold_margin) 5
 # meeting it at this repair.
 set ::pimc(sram_hold_uncertainty) 30
 
+# Hold margin at the registers behind the input ports, given the same way as
+# the SRAMs': the SDC's 10 ps and 40 ps more. rst_n into u_seq.rx_ok[1] had
+# 24 ps of hold slack at this repair and missed by 13 ps at FF once routed
+# (r46), because that register's routed clock came 61 ps after the mean
+# arrival that the port's delay counts from.
+set ::pimc(input_hold_uncertainty) 50
+
 # Hold margin at the SI pins after a scan input port or a flop on another
 # leaf net, given as a minimum delay during the repair, on top of the margin
 # above. Such hops missed hold by up to 35.2 ps at FF once routed (r23), after
@@ -72,8 +79,10 @@ set ::pimc(cts_repair_tns) 20
 # routing
 set ::pimc(min_clock_layer) M4
 
-# slew and capacitance margins (%) for the repair on the global routes
-set ::pimc(grt_slew_margin) 20
+# Slew and capacitance margins (%) for the repair on the global routes. With
+# 20% the repair aimed at 256 ps, and a 36-pin net reached 349 ps at SS once
+# routed (r46), 36% over that aim, so the repair now aims at 224 ps.
+set ::pimc(grt_slew_margin) 30
 set ::pimc(grt_cap_margin) 20
 
 # Hold back more of M2 and M3, where the router's violations lie, and less

@@ -110,6 +110,34 @@ dict for {net pins} $late {
   lappend moves [list $pins $x $y]
 }
 
+# Remove the tree buffers that the moves left without a load, and then any
+# buffer above them left the same way. A leaf whose registers were all port
+# registers kept its buffer on a net with no sink, which got no wire and no
+# parasitics, and the views' read-back failed on 20 such leaves (r46).
+set removed 0
+while {1} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![pimc_is_buffer $inst]} continue
+    set input_net [[pimc_pin $inst input] getNet]
+    if {$input_net eq "NULL" || [$input_net getSigType] ne "CLOCK"} continue
+    set net [[pimc_pin $inst output] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+    lappend idle $inst
+  }
+  if {[llength $idle] == 0} break
+  foreach inst $idle {
+    set net [[pimc_pin $inst output] getNet]
+    [pimc_pin $inst input] disconnect
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+puts "  $removed tree buffers left without a load removed"
+
 # Buffer each moved group once every group is on its new net, because the
 # parasitics must be estimated again between the moves and the buffers.
 estimate_parasitics -placement
@@ -185,6 +213,21 @@ unset_dont_use [get_lib_cells $::pimc(hold_cells)]
 set sram_clocks [lmap macro [dict values $srams] {pimc_sta_pin [$macro findITerm clk]}]
 set_clock_uncertainty -hold $::pimc(sram_hold_uncertainty) $sram_clocks
 
+# Repair the registers behind the input ports with a larger margin too,
+# because a path from a port has no launching clock to share the routed
+# tree's delay.
+set input_clocks {}
+foreach path_end [find_timing_paths -from $inputs -path_delay min -scenes fast -group_path_count 5000 \
+  -endpoint_path_count 1] {
+  if {[catch {sta::sta_to_db_inst [[get_property $path_end endpoint] instance]} inst]} continue
+  if {$inst eq "NULL" || [pimc_is_macro $inst]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL"} {
+    lappend input_clocks [pimc_sta_pin $clock_pin]
+  }
+}
+set_clock_uncertainty -hold $::pimc(input_hold_uncertainty) $input_clocks
+
 # Repair the scan hops between leaf nets and from the scan input ports with
 # a larger hold margin, held as a minimum delay on their SI pins for the
 # repair alone, because the routed tree spreads wider than its estimate and
@@ -194,6 +237,7 @@ set_min_delay $::pimc(scan_hold_delay) -to $scan_pins
 repair_timing -hold -hold_margin $::pimc(hold_margin)
 unset_path_exceptions -hold -to $scan_pins
 unset_clock_uncertainty -hold $sram_clocks
+unset_clock_uncertainty -hold $input_clocks
 set_dont_use [get_lib_cells $::pimc(hold_cells)]
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
