@@ -461,6 +461,26 @@ at the fast corner.
      - as r43
      - 28,279 after the router's first pass
      - as r43
+   * - r46
+     - bd6e8ba, make signoff from an empty build folder, 14 threads
+     - views (their read-back failed); sign-off command and own checks run by hand
+     - 112,449
+     - -78.3 on the global routes, -64.4 routed, 0.0 after the ECO; sign-off +0.018 at SS
+     - -21.5 on the global routes, -4.53 routed, 0 after the ECO
+     - -13.0 ps routed, -7.4 ps at FF in sign-off (1 endpoint, from rst_n)
+     - 0 at global route (28.77%)
+     - 0 router violations; sign-off drc and lvs clean
+     - 18,381 std cells (sign-off)
+   * - r47
+     - 360e642, make signoff from an empty build folder, 14 threads
+     - running at this landing
+     - 112,449
+     - -40.9 after the tree, -78.1 on the global routes
+     - -3.12 after the tree, -24.9 on the global routes
+     - +1.5 ps at FF after the tree (12,488 hold buffers), -6.6 ps on the global routes
+     - 0 at global route (29.22%)
+     - running
+     - not yet
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
@@ -504,6 +524,6 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-netlist.rst``,
 ``r31-eco-constraint-order.rst``, ``r32-route-padding.rst``,
 ``r33-clock-tree.rst``, ``r34-scan-order.rst``, ``r35-placement-padding.rst``,
 ``r36-scan-enable-chain.rst``, ``r37-changed-rtl.rst``, ``r38-bank-gates.rst``, ``r40-router-threads.rst``, ``r41-router-passes.rst``,
-``r42-balance-window.rst``, ``r43-leaf-buffers.rst``, and the
+``r42-balance-window.rst``, ``r43-leaf-buffers.rst``, ``r46-clean-build.rst`` (r46 and r47), and the
 mutant record ``m01-mutant-survivors.rst``. Run r07 (commit ``3d6d27e``) was stopped in global
 placement when r08 took its RTL with more fixes.

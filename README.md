@@ -17,39 +17,32 @@ the bench (16 of 16 items, among them the new `test=hreset_pulse`),
 coverage, mutants and the four-state reset simulation pass on it. The
 outline stays frozen.
 
-Run r23 (`make signoff` from an empty build folder at commit `18d2b36`, on
-the frozen RTL, `NUM_CORES=7 ROUTE_CORES=8 ROUTE_PASSES=1 SIGNOFF_CORES=12`)
-is still the last run taken through routing, the GDS, the views and a whole
-`signoff run --record`, and the table below gives its figures unless a row
-says otherwise. After one router pass (33,359 violations), the flavour-swap
-ECO and fill, its sign-off run passes lock, design, size, bench, coverage,
-mutants, structure, crossings, placement, equiv, gatesim, grid, macros,
-power, parasitics, corners, exceptions, constrained, sdc, ir and rtl, and
-leaves drc, lvs, slack, electrical, clocks and routing open.
+Run r46 (`make signoff` from an empty build folder at commit `bd6e8ba`,
+with the Makefile's pinned 14 threads) is the first run of the changed RTL
+routed to the end, and the table below gives its figures unless a row says
+otherwise. The detailed router ended with zero violations after seven passes
+in 99.8 minutes, and the views were written 2 h 46 min after the start. Their
+read-back then stopped `make` on 20 clock leaf buffers left without a load,
+so the sign-off command, the own checks and the idle power were run by hand
+on the same build folder. The sign-off command passes 21 checks, among them
+equiv, gatesim, grid, ir, power, mutants and rtl. DRC, LVS, routing and
+clocks fail only because their pending rows, written for r23, found nothing
+to hold, so on r46 they are clean. Three items stay open: hold at FF on one
+endpoint (-7.4 ps, from `rst_n`), 23 pins over the slew limit at SS (worst
+348.7 ps against 320 ps), and the committed views. Every own check passes
+except utilization, which the frozen outline fixes (below), and idle power
+is 12.8% of full load.
 
-Since r23 the flow has gained cell padding and routability-driven placement
-(trial r35), heavier layer adjustments on M2 and M3 (trial r32), slew repair
-on the global routes (r27), scan chains reordered by leaf clock net after
-the tree (r34), bank clock gates at their sinks (r38), a 45 ps balance
-window with SRAM pads rounded to nearest (r42), leaf clock buffers moved to
-their registers (r43), and hold swaps to RVT in the ECO stage. On the
-changed RTL, run r43 (commit `f8df0bd`) gives global routes with no
-overflow, setup at -79.7 ps and hold at -8.6 ps at FF, and, on their
-parasitics, `clk` skew of 69.8 ps at SS, 56.8 ps typical and 52.8 ps at FF
-at the rising edge with 559.5 ps of insertion and no clock pin over 60 ps
-of slew. Idle power on its repaired tree is 13.4% of full load with
-placement parasitics. Run r41 (commit `13d980c`, 14 threads) took
-the changed RTL into the router: 28,098 violations after its first pass of
-61.5 minutes, and it was stopped 40% into the second. Run r44 resumed
-`make signoff` on r43's global routes and reached 28,279 violations after
-the first pass before it was stopped. No run of the changed
-RTL has been routed to the end, so every routed figure below is still
-r23's. Records r32 to r43 give the trials and runs, and `signoff/pending`
-every miss with its figure.
+Commit `360e642` fixes the three causes (record r46): the tree stage
+removes buffers left without a load, the registers behind the input ports
+get a larger hold margin in the repair, and the slew repair on the global
+routes aims lower. Run r47 takes that commit from an empty build folder,
+and was in the detailed router at this landing. The figures here come
+from commit `bd6e8ba` (run r46) unless a row says otherwise.
 
 ![Placed registers of run r37 by unit](doc/img/placed.png)
 
-*Registers of run r37 after placement, coloured by unit, drawn by
+*Registers of run r46 after placement (the same picture as run r37's), coloured by unit, drawn by
 `scripts/placement_picture.py` from the placed DEF: scanner lane blue,
 receive path red, update lane green, selector purple, coefficient file
 brown, history pink, gather olive, kernel generator cyan, MAC lanes orange,
@@ -71,26 +64,27 @@ to the end yet.*
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | r23: -0.4 ps after placement (one endpoint), -11.7 ps (TNS -0.27 ns) after the tree and its repair, -96.1 ps (TNS -14.0 ns) at global route, -120.2 ps (TNS -5.65 ns) routed; after the flavour-swap ECO (3,599 cells to SLVT) -31.2 ps on one endpoint with the finish stage's extraction; sign-off: one endpoint at SS, -31.5 ps (`rst_n` to the slot clock gate's enable), in func mode | run r23 and its sign-off run |
-| fabric clock | 250 MHz | WNS +723.6 ps after placement | run r23 |
-| hold at FF | no negative slack | +0.3 ps after the tree and its hold repair (7,963 buffers), -33.8 ps (TNS -0.89 ns) at global route, -35.2 ps (TNS -1.60 ns) routed with the finish stage's extraction; sign-off: -35.2 ps at FF (275 endpoints, 238 of them scan hops), -30.4 ps typical (53) and -26.8 ps at SS (10, a scan input port the worst), in both modes | run r23 and its sign-off run |
-| sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | sign-off run of r23, test=workload |
+| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | r46: -5.7 ps after placement (8 endpoints), -25.6 ps (TNS -1.72 ns) after the tree and its repair, -78.3 ps (TNS -21.5 ns) on the global routes, -64.4 ps (TNS -4.53 ns) routed; after the flavour-swap ECO (3,795 swaps) 0.0 ps; sign-off: setup met in both modes at every corner (+0.018 ps at SS) | run r46 and its sign-off run |
+| fabric clock | 250 MHz | met at every corner in sign-off; WNS +1,145.9 ps after placement | run r46 |
+| hold at FF | no negative slack | +1.5 ps after the tree and its hold repair (9,020 buffers), -1.1 ps on the global routes, -13.0 ps routed, -7.5 ps after the ECO's hold swaps; sign-off: -7.4 ps at FF on 1 of 37,212 endpoints (`rst_n` to `u_seq.rx_ok[1]`), in both modes, met at typical and SS | run r46 and its sign-off run |
+| slew, capacitance, fanout | slew at most 320 ps, clock pins at most 60 ps at typical | 23 pins over 320 ps at SS (worst `_175591_/B2`, 348.7 ps, mostly on one 36-pin net), 16 at typical, 17 at FF; no clock pin over 60 ps | sign-off run of r46 |
+| sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | sign-off run of r46, test=workload |
 | receive-to-corrected latency | at most 6 cycles | 2 | same |
 | bit-exact output | every corrected sample equals the model | 16 of 16 bench items pass | same |
-| coverage | 90% of lines and branches | 98.4% of lines, 95.5% of branches | sign-off run of r18; r23's coverage check passes |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% | sign-off run of r18; r23's mutants check passes |
-| size | about 50,000 placed cells in the requirements, corrected to 118,013 cells (the specification's Floorplan section derives it from the flops that the function fixes); the size check allows 1.5 times the limits' 100,000 at synthesis | 118,013 cells after synthesis of the frozen RTL, the corrected estimate itself (size check passes); 132,368 standard cells on r23's final database (fill, decap and taps excluded); one scanner lane; 112,449 standard cells after synthesis of the changed RTL (r36) | runs r23 and r36 |
-| outline | 3:2 at 52% starting utilization, frozen at RTL freeze | 52.09% in the frozen 273.942 x 182.520 um core (55.41% final); die 276.102 x 184.680 um (50,990.5 um2); the changed RTL fills the same core to 51.25% at its first floorplan (r36) | `make own-checks` on r23; run r36 |
-| SLVT share | at most 32% of cells | 5.38% of 132,368 standard cells on r23's final database, after the ECO's 3,599 swaps | `make own-checks` on r23 |
+| coverage | 90% of lines and branches | 98.4% of lines, 95.5% of branches | sign-off run of r18; the coverage check passes on r46 |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% | sign-off run of r18; the mutants check passes on r46 |
+| size | about 50,000 placed cells in the requirements, corrected to 118,013 cells (the specification's Floorplan section derives it from the flops that the function fixes); the size check allows 1.5 times the limits' 100,000 at synthesis | 118,013 cells after synthesis of the frozen RTL, the corrected estimate itself; 112,449 after synthesis of the changed RTL (size check passes); 132,421 standard cells on r46's final database (fill, decap and taps excluded); one scanner lane | runs r23 and r46 |
+| outline | 3:2 at 52% starting utilization, frozen at RTL freeze | frozen 273.942 x 182.520 um core, die 276.102 x 184.680 um (50,990.5 um2); 52.09% at the first floorplan with the frozen RTL (r23), 51.25% with the changed RTL, so the own check fails (56.23% final) | `make own-checks` on r23 and r46 |
+| SLVT share | at most 32% of cells | 6.93% of 132,421 standard cells on r46's final database, after the ECO's swaps | `make own-checks` on r46 |
 | pin edges, SRAM placement, halos, chains, frozen outline | as planned | every item passes | `make ci-flow` (floorplan check on the global placement) at `7038bc1` |
-| pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r23's final database |
-| scan | eight chains balanced within one flop | 8 chains of 2,213 or 2,214 flops (17,711), 8,920 shift cycles with every bit as expected | `make own-checks` on r23's final database |
-| four-state reset | no control output unknown after reset | pass | `make own-checks` on r23's synthesized netlist |
-| clock tree | insertion at most 600 ps at SS (the specification's budget, derived again from the root gates' enables), skew at most 80 ps at the rising edge | r23's routed design: `clk` skew 162.8 ps (SS), 114.6 ps (typical), 93.3 ps (FF) at the pins' active edges, insertion 657.6 ps at SS; `hclk` skew 24.5 ps, insertion 184.5 ps. Changed RTL with the r43 tree, on global-route parasitics: `clk` skew 69.8 ps (SS), 56.8 ps (typical), 52.8 ps (FF) at the rising edge, insertion 559.5 ps, no clock pin over 60 ps of slew at typical (worst 45.4 ps) | `make own-checks` on r23's final database; `scripts/clock_skew.tcl` on run r43's global routes |
-| idle standard-cell power | at most 15% of full load | r23's routed design: 22.2% (10.9 of 49.2 mW) with extracted parasitics at the typical corner; idle clock 4.9 mW, registers 4.9 mW. Changed RTL, r43's repaired tree with placement parasitics: 13.4% (7.305 of 54.365 mW), idle clock 3.774 mW, registers 1.737 mW (an estimate) | `make idle-power` under `make signoff` on r23's final database; `scripts/idle_power.py --odb` on r43's `4_cts.odb` |
-| routing on M2 to M7 | no overflow | r23: 0 overflow at global route, 24.19% of resources, 1,106,630 um; 33,359 violations after the detailed router's one pass. Changed RTL (r41): 0 overflow, 28.90%, 1,216,257 um; 28,098 violations after the router's first pass, routing to the end open | runs r23 and r41 |
-| static IR drop | within 3% per rail | 1.27% worst drop on VDD (8.9 mV), 1.14% on VSS, from the sign-off run's own power | sign-off run of r23 |
-| DRC, LVS, equivalence | no class beyond a stock block's, clean, equal | after one router pass: DRC 15 rule classes beyond a stock block's in the 107 windows drawn, LVS 2,323 shorts (every other LVS item passes), equivalence and the `rtl` check pass | sign-off run of r23 |
+| pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r46's final database |
+| scan | eight chains balanced within one flop | 8 chains of 2,213 or 2,214 flops (17,711), 8,920 shift cycles with every bit as expected | `make own-checks` on r46's final database |
+| four-state reset | no control output unknown after reset | pass | `make own-checks` on r46's synthesized netlist |
+| clock tree | insertion at most 600 ps at SS (the specification's budget, derived again from the root gates' enables), skew at most 80 ps at the rising edge | `clk` skew 77.6 ps (SS), 61.0 ps (typical), 52.6 ps (FF), insertion 532.4 ps at SS; `hclk` skew 9.8 ps, insertion 176.5 ps; sign-off's clocks check clean | `make own-checks` and the sign-off run on r46's final database |
+| idle standard-cell power | at most 15% of full load | 12.8% (6.040 of 47.292 mW) with extracted parasitics at the typical corner; idle clock 3.048 mW, registers 1.725 mW (r23: 22.2%) | `make idle-power` on r46's final database |
+| routing on M2 to M7 | no overflow | 0 overflow at global route, 28.77% of resources, 1,211,198 um; 0 detailed-router violations after seven passes (99.8 min, peak 46.8 GB); sign-off's routing check clean | run r46 and its sign-off run |
+| static IR drop | within 3% per rail | 1.57% worst drop on VDD (11.0 mV), 1.44% on VSS, from the sign-off run's own power | sign-off run of r46 |
+| DRC, LVS, equivalence | no class beyond a stock block's, clean, equal | DRC: no marker beyond the 16 rules that stock blocks break too, in the 107 of 532 windows drawn; LVS clean (traced metal, no device extraction in ASAP7); equivalence and the `rtl` check pass | sign-off run of r46 |
 
 ## Using the repository
 
@@ -118,8 +112,8 @@ OpenROAD, Verilator, Icarus Verilog and Python 3.
 
 Results go to `build/`, which you can make a link to a cache folder. Every
 stage restarts when the content of its inputs changes. `make -j3 signoff`
-writes the three timing views side by side. CI runs `make ci`; at the last
-landing it passed in 982 s.
+writes the three timing views side by side. CI runs `make ci`; it passed in 982 s at commit `f0f18f8`, and was not
+run for this landing, since runs r46 and r47 had the machine.
 
 ## Documents
 
@@ -137,55 +131,36 @@ landing it passed in 982 s.
 
 ## Open items
 
-- Routing: no run of the changed RTL has been routed to the end, so DRC,
-  LVS and the routing check keep r23's figures (one router pass, 33,359
-  violations). The router's memory follows the routed share of the core,
-  not its threads (trial r40), so it now runs at 14 threads. In run r41 its
-  first pass took 61.5 minutes and left 28,098 violations, and its second
-  pass ran no faster, as in r32, because the second and third passes
-  rework every routing window. The router therefore needs about 3.5 hours,
-  and a `make signoff` from an empty build folder about 6.5 to 7 hours,
-  over the six hours that a session allows. Whether the router ends with no
-  violation is not known yet.
-- Setup: r23's one miss (-31.5 ps, `rst_n` into the enable of the slot
-  clock gate) is gone from the RTL of commit `3b0d55e`: the gate now opens
-  on the sequencer's `started` register. No routed run has confirmed it.
-- Hold: r23's sign-off run misses hold at FF on 275 endpoints (worst
-  -35.2 ps), 238 of them scan hops into `SI` pins. The chains are now
-  reordered by leaf clock net after the tree, with 35 ps more hold margin
-  on the SI pins that still cross leaves (trial r34), and the changed RTL
-  ends at -5.8 ps (TNS -0.04 ns) at FF on the global routes (r42). The ECO
-  stage now swaps the cells of failing hold paths to RVT where setup
-  allows. On r23's routed design that took the misses from 275 endpoints
-  (-35.2 ps) to 69 (-25.8 ps) with 266 swaps and no loss of setup.
-- Clock tree: r23's routed design misses skew (162.8 ps at SS against
-  80 ps) and has 70 clock pins up to 78.7 ps of slew at the typical corner.
-  On the changed RTL, bank gates at their sinks (trial r38), a balance
-  window of 45 ps and SRAM pads rounded to nearest (trial r42, commit
-  `32e4e3f`) and leaf buffers moved to their registers (run r43, commit
-  `f8df0bd`) give 69.8 ps at SS, 56.8 ps typical and 52.8 ps at FF with
-  559.5 ps of insertion and no clock pin over 60 ps, on global-route
-  parasitics; no routed run has this tree yet. A clock rule on M5 to M7 (trial r33) gave far worse timing
-  on the global routes, and was not taken. The insertion budget is now
-  600 ps at SS, derived again in the specification (*Insertion delay*) from
-  the root gates' enables, because the two gate levels that idle power
-  needs put the plan's 300 ps out of reach.
-- `rtl` check (r23): every item passes, with one note. 725 of the 54,866
+- Hold: r46's sign-off run misses hold at FF on one endpoint, by 7.4 ps
+  (`rst_n` through a long-wire buffer to `u_seq.rx_ok[1]`, whose routed
+  clock comes 61 ps after the mean arrival that the port's delay counts
+  from). The ECO's swaps to RVT took it from -13.0 ps and can go no
+  further, since the path's cells are RVT already. Commit `360e642` gives
+  the registers behind the input ports 40 ps more hold margin in the
+  repair; run r47 measures it.
+- Electrical: 23 pins over the 320 ps slew limit at SS on r46, most of
+  them on one 36-pin net whose routed slew came 36% over the global-route
+  repair's aim. Commit `360e642` raises that repair's margin from 20% to
+  30%; run r47 measures it.
+- Hand-off views: `views/` holds r46's abstract and timing models. Commit
+  `360e642` changes the netlist behind them, so sign-off's `rebuilt` check
+  fails until the views of a run of the current commit are committed, and a
+  run can only pass it on a commit that already holds its own views.
+- Utilization: 51.25% at the first floorplan against 52 +/- 0.5%. The
+  outline was frozen at 52.09% with the RTL of commit `17e31aa`, the RTL
+  change removed 5,564 cells, and the outline does not change after the
+  freeze, so this miss stays.
+- Machine: r46's figures come from a 15-core AMD EPYC, on which one router
+  pass takes 40% of its time on the machine of r41. The router's second
+  pass peaks at 46.8 GB of the 47 GB, so nothing else can run beside it,
+  and on the slower machine a `make signoff` from an empty folder takes
+  about 6.5 to 7 hours rather than r46's 3.5.
+- DRC: sign-off's deck drew 107 of the die's 532 windows in r46; other
+  windows (`--seed`) were not drawn.
+- `rtl` check (r46): every item passes, with one note. 718 of the 54,873
   compare points (the scanner lane's `square` registers among them) rest on
   20,000 random cycles rather than a proof. The check compares with
   `scan_en` low only.
-- Electrical (r23): 177 pins over the 320 ps slew limit at SS, 131 at
-  typical and 135 at FF (worst `_159672_/A2`, 412 ps at SS). The slew
-  repair on the global routes (trial r27) is in the flow, and no routed
-  run has used it yet.
-- Idle power: 22.2% of full load on r23's routed design against 15%. The
-  RTL of commit `3b0d55e` holds the receive path and the configuration unit
-  by bank clock gates, and on r43's repaired tree `make idle-power` gives
-  13.4% (7.305 of 54.365 mW) at the typical corner with placement
-  parasitics. No routed, extracted run has measured it yet.
-- Hand-off views: `views/` holds r23's abstract and timing models. The
-  changed RTL changes them, so sign-off's `rebuilt` check fails until the
-  views are taken from a run of the current commit.
 - Mutants: one survivor in the clock root (11) and four in control logic
   (92, 94, 96, 100). Numbers 11, 92 and 94 are analysed in run record r02,
   and 96 and 100 (the selector's restore scheduling and park target, 97
@@ -202,7 +177,7 @@ fixed:
 
 - The kernel generator's four transmit holding registers are held by clock
   gates whose enable is `tx_valid & tx_ready`, so a port reaches a gate
-  enable in the same cycle. Sign-off's setup check on r23 passed it, with
+  enable in the same cycle. Sign-off's setup check on r46 passed it, with
   less margin than a register's data input would have.
 - `test=hreset_pulse` cannot read the index at which an interrupted
   transfer took effect, since no register records it. It takes the first
@@ -214,7 +189,7 @@ fixed:
   which has no room left.
 - The AHB read path takes the held status words into `ahb_hrdata` in the
   cycle that the synchronized acknowledge is believed. It is bounded by
-  `set_max_delay`, and sign-off's crossing check (on r23's final
+  `set_max_delay`, and sign-off's crossing check (on r46's final
   netlist) accepts it as qualified data, which it checks by structure only.
 - The reset check runs on the synthesized netlist, because Icarus cannot
   compile the RTL.
@@ -236,8 +211,11 @@ fixed:
   would end it, at the cost of restarting the flow at global placement.
 - The ECO mends hold only by swapping cells of the failing paths to RVT
   where setup allows. It adds no hold buffers, because the router's pin
-  access on a routed database had not ended after 35 minutes in a trial,
-  so a miss larger than the swaps can take stays open.
+  access on a routed database had not ended after 35 minutes in a trial on
+  the slower machine, so a miss larger than the swaps can take stays open
+  (r46's last hold miss is one). On r46's machine the router's pin access
+  took 1.3 minutes, so an ECO that adds hold buffers and routes them is
+  now within reach; it has not been written or tried.
 - The idle power record takes activity from a zero-delay simulation, so
   glitches are not counted.
 - The shift constraints cut hold from the `hclk` flops to the core's scan
@@ -247,4 +225,5 @@ fixed:
   `89c33f2`, and r23's ECO swapped cells against port budgets taken from the
   placement estimate of the tree (-44.9 ps after its swaps, where the
   finish stage gives -31.2 ps). With the new order, trial r31 agrees with
-  the finish stage within 0.1 ps; no full run has used it yet.
+  the finish stage within 0.1 ps, and r46's ECO left hold at -7.5 ps where
+  sign-off reads -7.4 ps.

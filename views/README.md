@@ -1,9 +1,10 @@
 # Kamet-PIMC hand-off views
 
 These are the block's abstract and timing models, as `make views` writes
-them from the final database. The copies here come from run r23 (commit
-`18d2b36`, its routed database after one detailed-router pass and the
-flavour-swap ECO), so they carry that run's open items.
+them from the final database. The copies here come from run r46 (commit
+`bd6e8ba`, routed to zero router violations, after the flavour-swap ECO),
+so they carry that run's open items: one hold miss of 7.4 ps at FF from
+`rst_n` and 23 pins over the slew limit at SS.
 
 | file | view |
 |---|---|
