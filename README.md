@@ -52,13 +52,13 @@ the corners and the score SRAM S on the east band. The placer has no region
 per unit, and it puts the coefficient file east of the channel rather than
 in the west gap that the plan gives it.*
 
-![Routed design, run r23](doc/img/routed.png)
+![Routed design, run r46](doc/img/routed.png)
 
-*Signal and clock wires of run r23 after one router pass (the frozen RTL),
+*Signal and clock wires of run r46, routed to zero router violations,
 drawn by `scripts/routed_picture.py` from the final DEF with the supply
 rails and straps left out: M2 grey, M3 yellow, M4 blue, M5 green, M6
-orange, M7 red, SRAMs outlined. No run of the changed RTL has been routed
-to the end yet.*
+orange, M7 red, SRAMs outlined. M7 carries the long north-south runs of the
+centre channel and beside the score SRAM.*
 
 ## Targets and results
 
