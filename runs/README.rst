@@ -473,13 +473,13 @@ at the fast corner.
      - 18,381 std cells (sign-off)
    * - r47
      - 360e642, make signoff from an empty build folder, 14 threads
-     - running at this landing
+     - detailed route, killed for want of memory in its second pass, then started again with swap
      - 112,449
      - -40.9 after the tree, -78.1 on the global routes
      - -3.12 after the tree, -24.9 on the global routes
      - +1.5 ps at FF after the tree (12,488 hold buffers), -6.6 ps on the global routes
      - 0 at global route (29.22%)
-     - running
+     - 29,092 after the router's first pass
      - not yet
    * - ci
      - 7fe5654

@@ -133,4 +133,20 @@ pins behind the input ports, the repair after the tree added 12,488 hold
 buffers (9,020 in r46) and left setup at -40.9 ps (TNS -3.12 ns) against
 -25.6 ps. The global routes have no overflow (29.22%, 1,230,205 um), with
 357 slew buffers, setup at -78.1 ps (TNS -24.9 ns) and hold at -6.6 ps
-(TNS -0.05 ns) at FF. It was in the detailed router at this landing.
+(TNS -0.05 ns) at FF.
+
+The router's first pass left 29,092 violations (27,724 in r46) in
+21.7 minutes. At 80% of the second pass, 28 minutes in, the kernel killed
+it for want of memory::
+
+   elapsed time = 00:27:58, memory = 46887.12 (MB).
+   Command terminated by signal 9
+   Out of memory: Killed process 17344 (openroad.bin) total-vm:50435820kB, anon-rss:48964120kB
+
+r46's router had peaked at 46.8 GB of the machine's 47 GB in the same pass,
+and r47's 3,468 more hold buffers are the likely cause of the rest; the
+router's memory has not been broken down by cause. The route stage was
+started again at 20:46 on the same global routes, with a 16 GB swap file
+added to the machine by hand (not a part of the project, and not there on
+a fresh machine). So until the router's memory falls, or the added hold
+buffers do, a ``make signoff`` of commit ``360e642`` needs more than 47 GB.

@@ -36,8 +36,11 @@ is 12.8% of full load.
 Commit `360e642` fixes the three causes (record r46): the tree stage
 removes buffers left without a load, the registers behind the input ports
 get a larger hold margin in the repair, and the slew repair on the global
-routes aims lower. Run r47 takes that commit from an empty build folder,
-and was in the detailed router at this landing. The figures here come
+routes aims lower. Run r47 takes that commit from an empty build folder.
+Its larger hold repair (12,488 buffers against 9,020) took the detailed
+router past the machine's 47 GB, and the kernel stopped it in its second
+pass. The route stage was started again with a swap file added to the
+machine by hand, and was running at this landing. The figures here come
 from commit `bd6e8ba` (run r46) unless a row says otherwise.
 
 ![Placed registers of run r37 by unit](doc/img/placed.png)
@@ -150,6 +153,11 @@ run for this landing, since runs r46 and r47 had the machine.
   outline was frozen at 52.09% with the RTL of commit `17e31aa`, the RTL
   change removed 5,564 cells, and the outline does not change after the
   freeze, so this miss stays.
+- Router memory: r46's router peaked at 46.8 GB of the machine's 47 GB,
+  and r47's, with 3,468 more hold buffers, was killed for want of memory
+  (record r46). What sets the router's memory has not been found, so a
+  `make signoff` of the current commit needs more memory than the machine
+  has, or a smaller hold repair.
 - Machine: r46's figures come from a 15-core AMD EPYC, on which one router
   pass takes 40% of its time on the machine of r41. The router's second
   pass peaks at 46.8 GB of the 47 GB, so nothing else can run beside it,
