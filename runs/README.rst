@@ -473,14 +473,14 @@ at the fast corner.
      - 18,381 std cells (sign-off)
    * - r47
      - 360e642, make signoff from an empty build folder, 14 threads
-     - detailed route, killed for want of memory in its second pass, then started again with swap
+     - fill and GDS; the router was killed for want of memory in its second pass and started again with swap
      - 112,449
-     - -40.9 after the tree, -78.1 on the global routes
-     - -3.12 after the tree, -24.9 on the global routes
-     - +1.5 ps at FF after the tree (12,488 hold buffers), -6.6 ps on the global routes
+     - -40.9 after the tree, -78.1 on the global routes, -76.6 routed, 0.0 after the ECO
+     - -3.12 after the tree, -24.9 on the global routes, -7.28 routed, 0 after the ECO
+     - +1.5 ps at FF after the tree (12,488 hold buffers), -6.6 ps on the global routes, -8.3 routed, -1.4 ps after the ECO (5 endpoints)
      - 0 at global route (29.22%)
-     - 29,092 after the router's first pass
-     - not yet
+     - 0 router violations; sign-off not run
+     - not measured
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone

@@ -150,3 +150,38 @@ started again at 20:46 on the same global routes, with a 16 GB swap file
 added to the machine by hand (not a part of the project, and not there on
 a fresh machine). So until the router's memory falls, or the added hold
 buffers do, a ``make signoff`` of commit ``360e642`` needs more than 47 GB.
+
+The second route stage ended with zero violations after seven passes in
+91.1 minutes (29,092, 3,424, 1,904, 29, 12, 5, 0), with a peak of 47.7 GB
+that the swap file took. The ECO then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r46
+     - r47
+   * - routed setup at SS / hold at FF
+     - -64.4 / -13.0 ps
+     - -76.6 / -8.3 ps
+   * - ECO swaps
+     - 3,795
+     - 4,407
+   * - setup at SS after the ECO
+     - 0.0 ps
+     - 0.0 ps
+   * - hold at FF after the ECO
+     - -7.5 ps, 1 endpoint (from ``rst_n``)
+     - -1.4 ps, 5 endpoints (TNS -5.2 ps)
+   * - pins over 320 ps of slew at SS, final database
+     - 23 in sign-off (worst 348.7 ps)
+     - 2 (worst 323.7 ps, ``_172083_/A2``)
+
+The hold miss from ``rst_n`` is gone. The five endpoints left are
+registers of the scanner lane's ``line_in`` fed from the gather's
+``scan_opnd``, which the ECO's swaps could not mend, and the slew misses
+fell from 23 pins to 2. The r47 slew figure is the flow's own
+``report_check_types -max_slew`` at SS on the final database and its
+extracted parasitics, not the sign-off command's. The session ended before
+r47's views, sign-off command and own checks could run, so r47 has no
+sign-off figures.

@@ -40,7 +40,12 @@ routes aims lower. Run r47 takes that commit from an empty build folder.
 Its larger hold repair (12,488 buffers against 9,020) took the detailed
 router past the machine's 47 GB, and the kernel stopped it in its second
 pass. The route stage was started again with a swap file added to the
-machine by hand, and was running at this landing. The figures here come
+machine by hand. It routed to zero violations, and after the ECO the
+flow's own reports give setup met at SS, hold at FF at -1.4 ps on five
+scanner-lane registers (the miss from `rst_n` is gone), and 2 pins over
+the slew limit at SS (worst 323.7 ps), against r46's 23. The session ended
+before r47's views, sign-off command and own checks ran, so its figures
+are the flow's, not sign-off's. The figures here come
 from commit `bd6e8ba` (run r46) unless a row says otherwise.
 
 ![Placed registers of run r37 by unit](doc/img/placed.png)
@@ -140,11 +145,14 @@ run for this landing, since runs r46 and r47 had the machine.
   from). The ECO's swaps to RVT took it from -13.0 ps and can go no
   further, since the path's cells are RVT already. Commit `360e642` gives
   the registers behind the input ports 40 ps more hold margin in the
-  repair; run r47 measures it.
+  repair. In run r47 that miss is gone, and five endpoints miss by up to
+  1.4 ps at FF in the flow's own report (the gather's `scan_opnd` into the
+  scanner lane's `line_in`), which the ECO's swaps could not mend.
 - Electrical: 23 pins over the 320 ps slew limit at SS on r46, most of
   them on one 36-pin net whose routed slew came 36% over the global-route
   repair's aim. Commit `360e642` raises that repair's margin from 20% to
-  30%; run r47 measures it.
+  30%, and in run r47 two pins stay over, by up to 3.7 ps (the flow's
+  own check at SS on the final database, not sign-off's).
 - Hand-off views: `views/` holds r46's abstract and timing models. Commit
   `360e642` changes the netlist behind them, so sign-off's `rebuilt` check
   fails until the views of a run of the current commit are committed, and a
