@@ -182,6 +182,8 @@ registers of the scanner lane's ``line_in`` fed from the gather's
 ``scan_opnd``, which the ECO's swaps could not mend, and the slew misses
 fell from 23 pins to 2. The r47 slew figure is the flow's own
 ``report_check_types -max_slew`` at SS on the final database and its
-extracted parasitics, not the sign-off command's. The session ended before
-r47's views, sign-off command and own checks could run, so r47 has no
-sign-off figures.
+extracted parasitics, not the sign-off command's. r47's views were written
+and every one was read back in a fresh session (the tree-stage fix ended
+the failure of r46), and they are committed in ``views/``. The session
+ended before r47's sign-off command and own checks finished, so r47 has
+no sign-off figures.

@@ -44,8 +44,9 @@ machine by hand. It routed to zero violations, and after the ECO the
 flow's own reports give setup met at SS, hold at FF at -1.4 ps on five
 scanner-lane registers (the miss from `rst_n` is gone), and 2 pins over
 the slew limit at SS (worst 323.7 ps), against r46's 23. The session ended
-before r47's views, sign-off command and own checks ran, so its figures
-are the flow's, not sign-off's. The figures here come
+before r47's sign-off command and own checks ended, so its figures are the
+flow's, not sign-off's. Its views were written and read back, and are the
+ones in `views/`. The figures here come
 from commit `bd6e8ba` (run r46) unless a row says otherwise.
 
 ![Placed registers of run r37 by unit](doc/img/placed.png)
@@ -153,10 +154,10 @@ run for this landing, since runs r46 and r47 had the machine.
   repair's aim. Commit `360e642` raises that repair's margin from 20% to
   30%, and in run r47 two pins stay over, by up to 3.7 ps (the flow's
   own check at SS on the final database, not sign-off's).
-- Hand-off views: `views/` holds r46's abstract and timing models. Commit
-  `360e642` changes the netlist behind them, so sign-off's `rebuilt` check
-  fails until the views of a run of the current commit are committed, and a
-  run can only pass it on a commit that already holds its own views.
+- Hand-off views: `views/` holds r47's abstract and timing models (commit
+  `360e642`), whose read-back in fresh sessions passed. A run can only pass
+  sign-off's `rebuilt` check on a commit that already holds the views that
+  it builds, so a change to the flow or the design needs one more run.
 - Utilization: 51.25% at the first floorplan against 52 +/- 0.5%. The
   outline was frozen at 52.09% with the RTL of commit `17e31aa`, the RTL
   change removed 5,564 cells, and the outline does not change after the

@@ -1,10 +1,11 @@
 # Kamet-PIMC hand-off views
 
 These are the block's abstract and timing models, as `make views` writes
-them from the final database. The copies here come from run r46 (commit
-`bd6e8ba`, routed to zero router violations, after the flavour-swap ECO),
-so they carry that run's open items: one hold miss of 7.4 ps at FF from
-`rst_n` and 23 pins over the slew limit at SS.
+them from the final database. The copies here come from run r47 (commit
+`360e642`, routed to zero router violations, after the flavour-swap ECO),
+so they carry that run's open items: hold at FF 1.4 ps short on five
+scanner-lane registers and two pins over the slew limit at SS, in the
+flow's own reports. Every view of r47 was read back in a fresh session.
 
 | file | view |
 |---|---|
