@@ -184,6 +184,11 @@ fell from 23 pins to 2. The r47 slew figure is the flow's own
 ``report_check_types -max_slew`` at SS on the final database and its
 extracted parasitics, not the sign-off command's. r47's views were written
 and every one was read back in a fresh session (the tree-stage fix ended
-the failure of r46), and they are committed in ``views/``. The session
-ended before r47's sign-off command and own checks finished, so r47 has
-no sign-off figures.
+the failure of r46), and they are committed in ``views/``. The sign-off
+command (run by ``make signoff``) had reached these results when the session
+ended, before its last checks and the own checks: lock, size, structure,
+bench, design, placement, coverage, crossings, grid, lvs, equiv, gatesim,
+macros, power, drc, mutants, parasitics and corners pass; slack is open
+on hold at FF (-1.416 ps, 5 of 37,212 endpoints, ``scan_opnd[97]`` to
+``line_in[29]``, both modes) and electrical on slew at SS (2 pins,
+323.7 ps); typical and FF slew pass.
