@@ -216,9 +216,16 @@ set_clock_uncertainty -hold $::pimc(sram_hold_uncertainty) $sram_clocks
 # Repair the registers behind the input ports with a larger margin too,
 # because a path from a port has no launching clock to share the routed
 # tree's delay.
+# The search stops at its cap, so a set that reaches the cap stops the flow
+# rather than leave registers out (run r47 found 817).
 set input_clocks {}
-foreach path_end [find_timing_paths -from $inputs -path_delay min -scenes fast -group_path_count 5000 \
-  -endpoint_path_count 1] {
+set input_cap 5000
+set input_ends [find_timing_paths -from $inputs -path_delay min -scenes fast -group_path_count $input_cap \
+  -endpoint_path_count 1]
+if {[llength $input_ends] >= $input_cap} {
+  error "[llength $input_ends] endpoints behind the input ports reach the search's cap of $input_cap"
+}
+foreach path_end $input_ends {
   if {[catch {sta::sta_to_db_inst [[get_property $path_end endpoint] instance]} inst]} continue
   if {$inst eq "NULL" || [pimc_is_macro $inst]} continue
   set clock_pin [$inst findITerm CLK]

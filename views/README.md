@@ -2,10 +2,11 @@
 
 These are the block's abstract and timing models, as `make views` writes
 them from the final database. The copies here come from run r47 (commit
-`360e642`, routed to zero router violations, after the flavour-swap ECO),
-so they carry that run's open items: hold at FF 1.4 ps short on five
-scanner-lane registers and two pins over the slew limit at SS, in the
-flow's own reports. Every view of r47 was read back in a fresh session.
+`360e642`, routed to zero router violations), and run r48 (commit `3dac235`,
+r47's routed database through the ECO that also mends its last hold and slew
+misses) wrote the same four files byte for byte (compared with `cmp`).
+Every view of r47 and of r48
+was read back in a fresh session.
 
 | file | view |
 |---|---|
