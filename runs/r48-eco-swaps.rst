@@ -84,6 +84,21 @@ Result (``make views`` at ``3dac235``)
      - every view loads; the LEF and the three timing models equal r47's
        byte for byte (``cmp``), so ``views/`` stays as committed
 
-The hold margin left is small: +0.1 ps at FF in the flow, whose extraction
-read r47's worst hold within 0.02 ps of the sign-off command's. No sign-off
-command had run on r48 when run r49 was started.
+Sign-off command, slack and electrical only
+-------------------------------------------
+
+``signoff run signoff/pimc.toml --only slack,electrical -j 4`` on r48's
+build folder at commit ``31a6151`` (the same flow as ``3dac235`` with the
+pending rows for slack, electrical and rebuilt removed), run beside run r49's
+first stages::
+
+    PASS  electrical   13 of 13 items passed, 562 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  slack        36 of 36 items passed, 563 s
+            note: paths that touch fakeram7_64x256, fakeram_256x64 are estimates: the timing views are typical only
+    figures: period_ns=1 setup_slack_ns=2e-06 hold_slack_ns=9.2e-05
+    SIGNOFF PARTIAL pimc (not signed off): 2 passed; not run: lock, design, ...
+
+Setup is met by +0.002 ps and hold by +0.09 ps, in both modes at every
+corner: the margins are small, and they are the figures that the flow's own
+extraction gave (0.0 and +0.1 ps). The other checks were not run on r48.
