@@ -481,6 +481,16 @@ at the fast corner.
      - 0 at global route (29.22%)
      - 0 router violations; sign-off not run
      - not measured
+   * - r48
+     - 3dac235 (ECO and after, on r47's routed database), 14 threads
+     - views; sign-off's slack and electrical checks alone
+     - as r47
+     - 0.0 after the ECO; sign-off +0.002 at every corner
+     - 0 after the ECO
+     - +0.1 ps at FF after the ECO (51 flip-flops swapped to RVT); sign-off +0.09 ps
+     - as r47
+     - as r47
+     - not measured
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
@@ -524,6 +534,7 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-netlist.rst``,
 ``r31-eco-constraint-order.rst``, ``r32-route-padding.rst``,
 ``r33-clock-tree.rst``, ``r34-scan-order.rst``, ``r35-placement-padding.rst``,
 ``r36-scan-enable-chain.rst``, ``r37-changed-rtl.rst``, ``r38-bank-gates.rst``, ``r40-router-threads.rst``, ``r41-router-passes.rst``,
-``r42-balance-window.rst``, ``r43-leaf-buffers.rst``, ``r46-clean-build.rst`` (r46 and r47), and the
+``r42-balance-window.rst``, ``r43-leaf-buffers.rst``, ``r46-clean-build.rst`` (r46 and r47),
+``r48-eco-swaps.rst``, and the
 mutant record ``m01-mutant-survivors.rst``. Run r07 (commit ``3d6d27e``) was stopped in global
 placement when r08 took its RTL with more fixes.

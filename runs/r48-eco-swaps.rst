@@ -50,12 +50,19 @@ Both misses can be mended without moving a wire:
   700 ps of setup slack left at the D pins and more hold at the Q pins.
 
 A first version also swapped clock gates and latches at hold endpoints and
-read setup at SS 1.35 ns short in its own session. Reading the written
-database again read setup met: the in-session figure came from swaps of
-cells that the constraints' exceptions name (a swapped cell's pins lose the
-exception until the constraints are read again), so such swaps are now
-rejected by the whole-design setup check and undone, with every delay
-recomputed after an undo. Clock gates and latches are left out.
+read setup at SS 1.35 ns short in its own session; that database was not
+read again. A second, with flip-flops alone, undid the swaps that failed
+its checks and then also read setup 1.35 ns short in its session, while
+its written database, read afresh, read setup met and hold +0.1 ps. The
+stage now recomputes every delay after an undo (``sta::delays_invalid``),
+and its own final figures then agree with a fresh reading.
+
+In the committed stage, two flip-flop swaps (``u_rx.g_branch[1].fifo_value[10]``
+and ``u_select.pair2[26]``) read setup at SS 1.35 and 0.81 ns short at the
+moment they were made, and were undone. The same two swaps made alone on
+the written database in a fresh session read setup met and hold at FF
++0.3 ps. Why the ECO's session read them so has not been found; the stage
+is cautious there, at the cost of 0.2 ps of hold margin.
 
 Result (``make views`` at ``3dac235``)
 --------------------------------------

@@ -112,7 +112,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3.
 | `make xcheck` | four-state reset simulation of the synthesized netlist (Icarus) |
 | `make own-checks` | the project's own checks of what the sign-off command does not measure: scan shift through every chain, SLVT share, pin edges, utilization, clock skew and insertion, and the reset simulation |
 | `make own-checks-selftest` | each own check on a bad input from `tests/cases`, which it must fail |
-| `make cts route eco final views` | clock tree (`4_1_tree.odb`), port registers and repair at both corners (`4_cts.odb`), global routing (`5_1_grt.odb`), detailed routing (`5_route.odb`), the timing ECO on the routed wires (`5_2_eco.odb`, flavour swaps only), fill and GDS, hand-off views (LEF, Liberty and SPEF for each corner, the netlist with and without the physical cells, SDC for each mode), each read back in a fresh OpenROAD session |
+| `make cts route eco final views` | clock tree (`4_1_tree.odb`), port registers and repair at both corners (`4_cts.odb`), global routing (`5_1_grt.odb`), detailed routing (`5_route.odb`), the timing ECO on the routed wires (`5_2_eco.odb`, flavour swaps only: setup, slew, hold on the paths and at the endpoint flip-flops), fill and GDS, hand-off views (LEF, Liberty and SPEF for each corner, the netlist with and without the physical cells, SDC for each mode), each read back in a fresh OpenROAD session |
 | `make views-selftest` | the views' read-back on a timing model cut short, which it must reject |
 | `make signoff` | everything from the sources to the GDS and the views, then `signoff run signoff/pimc.toml --record` with the own checks and the idle power record beside it; `ROUTE_PASSES=1` stops the detailed router after one pass, `GRT_SETUP_REPAIR=1` repairs setup on the global routes (about 50 minutes), `ROUTE_CORES` sets the detailed router's threads |
 | `make idle-power` | standard-cell power with the carrier muted against the sustained workload, on a netlist from the latest database, written to `doc/idle_power.rst` as well; `RUN_NAME` names the run there (the commit by default) |
@@ -227,13 +227,31 @@ fixed:
   only ties between equally near flops can differ from a run from empty.
   Global placement writing the stitched chains to a file of their own
   would end it, at the cost of restarting the flow at global placement.
-- The ECO mends hold only by swapping cells of the failing paths to RVT
-  where setup allows. It adds no hold buffers, because the router's pin
-  access on a routed database had not ended after 35 minutes in a trial on
-  the slower machine, so a miss larger than the swaps can take stays open
-  (r46's last hold miss is one). On r46's machine the router's pin access
-  took 1.3 minutes, so an ECO that adds hold buffers and routes them is
-  now within reach; it has not been written or tried.
+- The ECO mends hold and slew only by swapping cells to a flavour of the
+  same outline: drivers on failing hold paths to RVT, the flip-flop at a
+  hold endpoint under 2 ps to RVT, and a driver over the slew limit to
+  SLVT. It adds no cells. An ECO that added hold buffers and routed them
+  incrementally was tried in r48: in a fresh session the detailed router
+  routed every net again, at more memory than a full route, and the trial
+  was stopped. A miss larger than the swaps can take therefore stays open.
+- The ECO's register swaps are judged in its own session, and there two
+  of them (`u_rx.g_branch[1].fifo_value[10]` and `u_select.pair2[26]`)
+  read setup at SS 1.35 and 0.81 ns short, so the ECO undid them. Made
+  alone on the written database in a fresh session, the same two swaps
+  read setup met and hold at FF +0.3 ps, against the ECO's +0.1 ps. The
+  cause of the in-session figure has not been found. The ECO errs on the
+  cautious side there, and recomputes every delay after each undo, since
+  a trial without that read setup 1.35 ns short after its undos where the
+  written database read setup met.
+- The registers behind the input ports, which get the larger hold margin in
+  the tree stage's repair, are found by a timing-path search capped at
+  5,000 endpoints (817 in r47), which stops the flow if the cap is reached.
+  The same script has the set from `get_fanout` already, and using it would
+  drop the cap; that needs one run to show it gives the same registers.
+- The tree stage removes clock buffers left without a load in a loop of its
+  own, which repeats the idle-buffer sweep at the end of the scan reorder
+  (`flow/stitch.tcl`) and scans every instance each round where the sweep
+  follows a worklist. One procedure should serve both.
 - The idle power record takes activity from a zero-delay simulation, so
   glitches are not counted.
 - The shift constraints cut hold from the `hclk` flops to the core's scan
