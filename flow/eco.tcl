@@ -209,6 +209,10 @@ foreach pin $end_pins {
   if {$twin eq "NULL" || ![regexp {^(SDF|DFF)} [$master getName]]} continue
   set before_hold [lindex [pimc_reg_worst $inst] 0]
   $inst swapMaster $twin
+  # Recompute every delay before judging the swap. Read incrementally, two
+  # swaps of run r49 made setup at SS look 0.8 ns short and were undone,
+  # where the same swaps read setup met in a fresh session (record r48).
+  sta::delays_invalid
   lassign [pimc_reg_worst $inst] hold setup
   set design_setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
   if {$hold <= $before_hold || $hold < 0 || $setup < $setup_guard || $design_setup < 0} {
