@@ -1,12 +1,12 @@
 # Kamet-PIMC hand-off views
 
 These are the block's abstract and timing models, as `make views` writes
-them from the final database. The copies here come from run r47 (commit
-`360e642`, routed to zero router violations), and run r48 (commit `3dac235`,
-r47's routed database through the ECO that also mends its last hold and slew
-misses) wrote the same four files byte for byte (compared with `cmp`).
-Every view of r47 and of r48
-was read back in a fresh session.
+them from the final database. The copies here come from run r49 (`make
+signoff` from an empty build folder at commit `31a6151`, routed to zero
+router violations), whose views were read back in fresh sessions. Its
+abstract equals run r47's byte for byte; its timing models differ from
+r47's in about 6,400 of 11,904 figures each, since its route differs
+(record r49).
 
 | file | view |
 |---|---|
