@@ -37,11 +37,15 @@ set db [ord::get_db]
 set rounds 3
 set path_count 2000
 set hold_guard 10
+# Swap on every path under this setup slack (ps), not only the failing ones:
+# sign-off's extraction read two input-port paths of run r49 0.3 ps short
+# where the flow's read them met after the swaps.
+set setup_target 2
 for {set round 0} {$round < $rounds} {incr round} {
   # Take the pins of the paths before any other query, since a hold slack
   # or a swap invalidates the paths found.
   set ends [find_timing_paths -path_delay max -scenes slow -group_path_count $path_count \
-    -endpoint_path_count 1 -slack_max 0]
+    -endpoint_path_count 1 -slack_max $setup_target]
   set failing [llength $ends]
   set pins {}
   foreach path_end $ends {
@@ -67,7 +71,7 @@ for {set round 0} {$round < $rounds} {incr round} {
   dict for {inst twin} $swaps {
     $inst swapMaster $twin
   }
-  puts [format "  round %d: %d failing endpoints, %d cells swapped, setup WNS %.1f ps" $round $failing $count \
+  puts [format "  round %d: %d endpoints under %d ps, %d cells swapped, setup WNS %.1f ps" $round $failing $setup_target $count \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
   if {$count == 0} break
 }
