@@ -1,12 +1,12 @@
 # Kamet-PIMC hand-off views
 
 These are the block's abstract and timing models, as `make views` writes
-them from the final database. The copies here come from run r49 (`make
-signoff` from an empty build folder at commit `31a6151`, routed to zero
-router violations), whose views were read back in fresh sessions. Its
-abstract equals run r47's byte for byte; its timing models differ from
-r47's in about 6,400 of 11,904 figures each, since its route differs
-(record r49).
+them from the final database. The copies here come from run r51 (commit
+`8cced09`: run r49's routed database, from an empty build folder at commit
+`31a6151`, through the final ECO), whose views were read back in fresh
+sessions. The abstract equals r47's and r49's byte for byte. The timing
+models differ from r49's in about 85 of 11,904 figures each, from the
+ECO's added setup swaps on the paths from `tx_i` (records r49 to r51).
 
 | file | view |
 |---|---|
