@@ -5,8 +5,9 @@ Kamet-PIMC cancels the passive intermodulation that the four transmit
 branches of a 4T4R FDD radio unit leak into its four receive branches. It is
 one flat ASAP7 hard macro with nine SRAMs, clocked at 1.0 GHz, with an
 AHB-Lite slave for its configuration. This guide gives what you need to
-place the block in a chip and connect it. The figures come from run r23 and
-its sign-off run, and the block is not signed off yet (see *Open items*).
+place the block in a chip and connect it. The figures come from run r49 (a
+run from an empty build folder) and run r51 (r49's routed design through
+the final ECO) and their sign-off runs; *Open items* says what is open.
 
 Outline and pins
 ----------------
@@ -148,13 +149,11 @@ budget the difference.
      - 3.0
 
 The clock insertion delay of the block is given by the timing models (their
-clock tree path arcs). In run r23 it is 657.6 ps on ``clk`` at SS, with a
-skew of 162.8 ps, and 184.5 ps on ``hclk`` with a skew of 24.5 ps. The block's
-own targets are 600 ps of insertion at SS and 80 ps of skew at the rising
-edge. The ``clk`` tree of the current flow gives 558.3 ps and 65.2 ps on
-global-route parasitics (trial r42), which no routed run has confirmed yet.
-Balance the chip's tree on the interface paths against the models rather
-than against the targets.
+clock tree path arcs). In run r49 it is 532.7 ps on ``clk`` at SS, with a
+skew of 78.1 ps at the rising edge, and 178.9 ps on ``hclk``. The block's own
+targets are 600 ps of insertion at SS and 80 ps of skew. Balance the chip's
+tree on the interface paths against the models rather than against the
+targets.
 
 Power
 -----
@@ -165,8 +164,8 @@ and 13 M9 straps. The chip's straps must land on them. The block contains its
 own grid below M8, with M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps
 at 21.6 um, and a grid from each SRAM's M4 pins to M5 and M6.
 
-The static drop passed the ir check of r23's sign-off run at 1.27% on VDD
-(8.9 mV) and 1.14% on VSS, against 3% on each rail, at the sustained workload
+The static drop passed the ir check of r49's sign-off run at 1.56% on VDD
+(10.1 mV) and 1.44% on VSS, against 3% on each rail, at the sustained workload
 with the SRAMs' assumed power of 2.5 mW for each history SRAM and 1.5 mW for
 each park and score SRAM. The standard-cell power at full load and with the
 carrier muted is in the *Kamet-PIMC idle power* document.
@@ -186,7 +185,7 @@ Full scan uses eight chains of 2,213 or 2,214 flops (17,711 in all). Chain 7
 begins in the ``hclk`` domain, and every chain ends in the ``clk`` domain. A
 lockup latch (``DLLx1``) sits wherever a chain passes to another clock or
 another branch of the tree. The chain order is in ``scan_chains.txt`` beside
-the final database. In run r23 every chain shifts every bit as expected in
+the final database. In run r49 every chain shifts every bit as expected in
 8,920 shift cycles.
 
 In the shift mode ``scan_en`` is high, both ``clk`` and ``hclk`` carry one
@@ -240,23 +239,13 @@ estimate, and sign-off derates the SRAMs by 10%.
 Open items
 ----------
 
-The block is not signed off. These classes are open in run r23, the last
-run taken through routing and sign-off. Its RTL is that of the freeze
-(``17e31aa``). The RTL change of commit ``3b0d55e`` removes the setup miss on
-``rst_n`` by construction and holds the receive path and configuration unit
-by bank clock gates for idle power, and no routed run has used it yet:
-
-* Routing, DRC and LVS: the detailed router ran one pass and left 33,359
-  violations, so DRC shows 15 rule classes beyond a stock block's and LVS
-  2,323 shorts.
-* Setup on ``rst_n``: one endpoint misses by 31.5 ps at SS, from ``rst_n``
-  through the reset buffer tree to the enable of the sequencer's slot clock
-  gate.
-* Hold: 275 endpoints miss at FF (worst -35.2 ps), most of them scan hops.
-* Clock skew and insertion: 162.8 ps of skew at SS against 80 ps, and
-  657.6 ps of insertion against 600 ps.
-* Electrical slew: 177 pins at SS exceed the 320 ps limit.
-* Idle power: the muted standard cells draw 22.2% of full load against 15%.
-
-Each open item can change the views, so take them again from the run that
-signs the block off.
+The block is not signed off. Run r49's sign-off failed on slack (setup at
+SS 0.32 ps short on two paths from ``tx_i``, hold at FF 0.21 ps short on
+one register) and on the committed views. The ECO of run r51 mends both
+slack causes in the flow's own timing (setup +2.3 ps, hold +0.2 ps), and
+the views in ``views/`` are r51's; r51's sign-off had not finished when
+this guide was written. Utilization at the first floorplan is 51.25%
+against 52 +/- 0.5%, fixed by the frozen outline. The detailed router
+needs more than the 47 GB that the machine of these runs has (48.4 GB
+resident in r49, with a swap file). Take the views again from the run
+that signs the block off.

@@ -491,6 +491,36 @@ at the fast corner.
      - as r47
      - as r47
      - not measured
+   * - r49
+     - 31a6151, make signoff in a fresh clone from an empty build folder, 14 threads
+     - sign-off command, own checks and idle power
+     - 112,449
+     - -40.9 after the tree, -77.7 on the global routes, -61.0 routed, +0.1 after the ECO; sign-off -0.32 at SS (2 endpoints from tx_i)
+     - -3.12 after the tree, -24.7 on the global routes, -6.83 routed, 0 after the ECO
+     - +1.5 ps at FF after the tree (12,488 hold buffers), -6.6 on the global routes, -9.3 routed, -0.2 after the ECO; sign-off -0.21 ps (1 endpoint)
+     - 0 at global route (29.22%)
+     - 0 router violations (88.5 min, 48.4 GB with swap); sign-off drc, lvs and routing clean
+     - 18,649 std cells (sign-off)
+   * - r50
+     - 5c9dc8c (ECO and after, on r49's routed database)
+     - fill and GDS, stopped in the views
+     - as r49
+     - +0.1 after the ECO
+     - 0 after the ECO
+     - +0.2 ps after the ECO
+     - as r49
+     - as r49
+     - not measured
+   * - r51
+     - 8cced09 (ECO and after, on r49's routed database), sign-off at 7c327f2 (views only added)
+     - views, then make signoff on the same build folder
+     - as r49
+     - +2.3 after the ECO (flow's report)
+     - 0 after the ECO
+     - +0.2 ps after the ECO (flow's report)
+     - as r49
+     - as r49
+     - not measured yet
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
@@ -535,6 +565,6 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-netlist.rst``,
 ``r33-clock-tree.rst``, ``r34-scan-order.rst``, ``r35-placement-padding.rst``,
 ``r36-scan-enable-chain.rst``, ``r37-changed-rtl.rst``, ``r38-bank-gates.rst``, ``r40-router-threads.rst``, ``r41-router-passes.rst``,
 ``r42-balance-window.rst``, ``r43-leaf-buffers.rst``, ``r46-clean-build.rst`` (r46 and r47),
-``r48-eco-swaps.rst``, and the
+``r48-eco-swaps.rst``, ``r49-release-run.rst`` (r49 to r51), and the
 mutant record ``m01-mutant-survivors.rst``. Run r07 (commit ``3d6d27e``) was stopped in global
 placement when r08 took its RTL with more fixes.

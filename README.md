@@ -17,42 +17,32 @@ the bench (16 of 16 items, among them the new `test=hreset_pulse`),
 coverage, mutants and the four-state reset simulation pass on it. The
 outline stays frozen.
 
-Run r46 (`make signoff` from an empty build folder at commit `bd6e8ba`,
-with the Makefile's pinned 14 threads) is the first run of the changed RTL
-routed to the end, and the table below gives its figures unless a row says
-otherwise. The detailed router ended with zero violations after seven passes
-in 99.8 minutes, and the views were written 2 h 46 min after the start. Their
-read-back then stopped `make` on 20 clock leaf buffers left without a load,
-so the sign-off command, the own checks and the idle power were run by hand
-on the same build folder. The sign-off command passes 21 checks, among them
-equiv, gatesim, grid, ir, power, mutants and rtl. DRC, LVS, routing and
-clocks fail only because their pending rows, written for r23, found nothing
-to hold, so on r46 they are clean. Three items stay open: hold at FF on one
-endpoint (-7.4 ps, from `rst_n`), 23 pins over the slew limit at SS (worst
-348.7 ps against 320 ps), and the committed views. Every own check passes
-except utilization, which the frozen outline fixes (below), and idle power
-is 12.8% of full load.
+Run r49 is `make signoff` in a fresh clone of commit `31a6151` with an
+empty build folder and the Makefile's pinned 14 threads. It reached the
+read-back views in 2 h 37 min, with the detailed router at zero violations
+after seven passes (88.5 min, 48.4 GB resident at its peak, which this
+machine held only with a 16 GB swap file added outside the project). Its
+sign-off command passed 27 checks, among them drc, lvs, routing, clocks,
+electrical, ir, equiv, gatesim, mutants and rtl, and failed two: slack, by
+0.32 ps of setup at SS on two paths from `tx_i` and 0.21 ps of hold at FF
+on one register, and rebuilt, since its route differs from that of the
+committed views (record r49). Its own checks pass except utilization, which
+the frozen outline fixes (below), and idle power is 12.7% of full load.
 
-Commit `360e642` fixes the three causes (record r46): the tree stage
-removes buffers left without a load, the registers behind the input ports
-get a larger hold margin in the repair, and the slew repair on the global
-routes aims lower. Run r47 takes that commit from an empty build folder.
-Its larger hold repair (12,488 buffers against 9,020) took the detailed
-router past the machine's 47 GB, and the kernel stopped it in its second
-pass. The route stage was started again with a swap file added to the
-machine by hand. It routed to zero violations, and after the ECO the
-flow's own reports give setup met at SS, hold at FF at -1.4 ps on five
-scanner-lane registers (the miss from `rst_n` is gone), and 2 pins over
-the slew limit at SS (worst 323.7 ps), against r46's 23. Its sign-off
-command, cut short by the session's end, had confirmed both figures and
-passed lvs, drc, equiv, gatesim and 14 more checks; the rest of it and the
-own checks did not finish (record r46). Its views were written and read back, and are the
-ones in `views/`. The figures here come
-from commit `bd6e8ba` (run r46) unless a row says otherwise.
+Commits `5c9dc8c` and `8cced09` mend the two slack causes in the ECO stage
+alone: every delay is recomputed before a flip-flop swap is judged, and
+the swaps cover every setup path under 2 ps rather than only the failing
+ones. Run r51 takes r49's routed database through that ECO and on to the
+views and `make signoff` on the same build folder. After its ECO (4,827
+swaps) the flow's own timing on the final extraction reads setup +2.3 ps
+at SS and hold +0.2 ps at FF, with no pin over the slew limit, and its
+views were read back and are the ones in `views/`. Its sign-off command
+was still running when this README was written; the figures below are
+r49's wherever r51 has none yet.
 
 ![Placed registers of run r37 by unit](doc/img/placed.png)
 
-*Registers of run r46 after placement (the same picture as run r37's), coloured by unit, drawn by
+*Registers of run r49 after placement (the same picture as runs r37 and r46), coloured by unit, drawn by
 `scripts/placement_picture.py` from the placed DEF: scanner lane blue,
 receive path red, update lane green, selector purple, coefficient file
 brown, history pink, gather olive, kernel generator cyan, MAC lanes orange,
@@ -62,39 +52,39 @@ the corners and the score SRAM S on the east band. The placer has no region
 per unit, and it puts the coefficient file east of the channel rather than
 in the west gap that the plan gives it.*
 
-![Routed design, run r46](doc/img/routed.png)
+![Routed design, run r49](doc/img/routed.png)
 
-*Signal and clock wires of run r46, routed to zero router violations,
-drawn by `scripts/routed_picture.py` from the final DEF with the supply
-rails and straps left out: M2 grey, M3 yellow, M4 blue, M5 green, M6
-orange, M7 red, SRAMs outlined. M7 carries the long north-south runs of the
-centre channel and beside the score SRAM.*
+*Signal and clock wires of run r49 (the route that r51 keeps), routed to
+zero router violations, drawn by `scripts/routed_picture.py` from the final
+DEF with the supply rails and straps left out: M2 grey, M3 yellow, M4 blue,
+M5 green, M6 orange, M7 red, SRAMs outlined. M7 carries the long
+north-south runs of the centre channel and beside the score SRAM.*
 
 ## Targets and results
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | r46: -5.7 ps after placement (8 endpoints), -25.6 ps (TNS -1.72 ns) after the tree and its repair, -78.3 ps (TNS -21.5 ns) on the global routes, -64.4 ps (TNS -4.53 ns) routed; after the flavour-swap ECO (3,795 swaps) 0.0 ps; sign-off: setup met in both modes at every corner (+0.018 ps at SS) | run r46 and its sign-off run |
-| fabric clock | 250 MHz | met at every corner in sign-off; WNS +1,145.9 ps after placement | run r46 |
-| hold at FF | no negative slack | +1.5 ps after the tree and its hold repair (9,020 buffers), -1.1 ps on the global routes, -13.0 ps routed, -7.5 ps after the ECO's hold swaps; sign-off: -7.4 ps at FF on 1 of 37,212 endpoints (`rst_n` to `u_seq.rx_ok[1]`), in both modes, met at typical and SS | run r46 and its sign-off run |
-| slew, capacitance, fanout | slew at most 320 ps, clock pins at most 60 ps at typical | 23 pins over 320 ps at SS (worst `_175591_/B2`, 348.7 ps, mostly on one 36-pin net), 16 at typical, 17 at FF; no clock pin over 60 ps | sign-off run of r46 |
-| sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | sign-off run of r46, test=workload |
+| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | r49: -40.9 ps (TNS -3.12 ns) after the tree and its repair, -77.7 ps (TNS -24.7 ns) on the global routes, -61.0 ps (TNS -6.83 ns) routed; r51, after the ECO's 4,827 swaps: +2.3 ps in the flow's report on the final extraction (sign-off not finished) | runs r49 and r51 and their sign-off runs |
+| fabric clock | 250 MHz | met at every corner in sign-off | sign-off runs of r49 and r51 |
+| hold at FF | no negative slack | r49: +1.5 ps after the tree and its hold repair (12,488 buffers), -6.6 ps on the global routes, -9.3 ps routed; r51, after the ECO's swaps (54 flip-flops to RVT among them): +0.2 ps in the flow's report (sign-off not finished); r49's sign-off read -0.21 ps on one register and 0.32 ps short of setup on two paths | runs r49 and r51 and their sign-off runs |
+| slew, capacitance, fanout | slew at most 320 ps, clock pins at most 60 ps at typical | sign-off's electrical check passes on r49 (the ECO's slew swap took 4 pins at SS under the limit) and the flow's own check on r51 finds no pin over the limit | sign-off runs of r49 and r51 |
+| sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | sign-off run of r49, test=workload |
 | receive-to-corrected latency | at most 6 cycles | 2 | same |
 | bit-exact output | every corrected sample equals the model | 16 of 16 bench items pass | same |
-| coverage | 90% of lines and branches | 98.4% of lines, 95.5% of branches | sign-off run of r18; the coverage check passes on r46 |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% | sign-off run of r18; the mutants check passes on r46 |
-| size | about 50,000 placed cells in the requirements, corrected to 118,013 cells (the specification's Floorplan section derives it from the flops that the function fixes); the size check allows 1.5 times the limits' 100,000 at synthesis | 118,013 cells after synthesis of the frozen RTL, the corrected estimate itself; 112,449 after synthesis of the changed RTL (size check passes); 132,421 standard cells on r46's final database (fill, decap and taps excluded); one scanner lane | runs r23 and r46 |
-| outline | 3:2 at 52% starting utilization, frozen at RTL freeze | frozen 273.942 x 182.520 um core, die 276.102 x 184.680 um (50,990.5 um2); 52.09% at the first floorplan with the frozen RTL (r23), 51.25% with the changed RTL, so the own check fails (56.23% final) | `make own-checks` on r23 and r46 |
-| SLVT share | at most 32% of cells | 6.93% of 132,421 standard cells on r46's final database, after the ECO's swaps | `make own-checks` on r46 |
+| coverage | 90% of lines and branches | 98.4% of lines, 95.5% of branches | sign-off run of r18; the coverage check passes on r49 |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% | sign-off run of r18; the mutants check passes on r49 |
+| size | about 50,000 placed cells in the requirements, corrected to 118,013 cells (the specification's Floorplan section derives it from the flops that the function fixes); the size check allows 1.5 times the limits' 100,000 at synthesis | 118,013 cells after synthesis of the frozen RTL, the corrected estimate itself; 112,449 after synthesis of the changed RTL (size check passes); 136,015 standard cells on r49's final database (fill, decap and taps excluded); one scanner lane | runs r23 and r49 |
+| outline | 3:2 at 52% starting utilization, frozen at RTL freeze | frozen 273.942 x 182.520 um core, die 276.102 x 184.680 um (50,990.5 um2); 52.09% at the first floorplan with the frozen RTL (r23), 51.25% with the changed RTL, so the own check fails (56.77% final) | `make own-checks` on r23 and r49 |
+| SLVT share | at most 32% of cells | r49: 7.13% of 136,015 standard cells, after the ECO's swaps; r51 has 461 more setup swaps to SLVT than r49 (its share not yet measured) | `make own-checks` on r49 and r51 |
 | pin edges, SRAM placement, halos, chains, frozen outline | as planned | every item passes | `make ci-flow` (floorplan check on the global placement) at `7038bc1` |
-| pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r46's final database |
-| scan | eight chains balanced within one flop | 8 chains of 2,213 or 2,214 flops (17,711), 8,920 shift cycles with every bit as expected | `make own-checks` on r46's final database |
-| four-state reset | no control output unknown after reset | pass | `make own-checks` on r46's synthesized netlist |
-| clock tree | insertion at most 600 ps at SS (the specification's budget, derived again from the root gates' enables), skew at most 80 ps at the rising edge | `clk` skew 77.6 ps (SS), 61.0 ps (typical), 52.6 ps (FF), insertion 532.4 ps at SS; `hclk` skew 9.8 ps, insertion 176.5 ps; sign-off's clocks check clean | `make own-checks` and the sign-off run on r46's final database |
-| idle standard-cell power | at most 15% of full load | 12.8% (6.040 of 47.292 mW) with extracted parasitics at the typical corner; idle clock 3.048 mW, registers 1.725 mW (r23: 22.2%) | `make idle-power` on r46's final database |
-| routing on M2 to M7 | no overflow | 0 overflow at global route, 28.77% of resources, 1,211,198 um; 0 detailed-router violations after seven passes (99.8 min, peak 46.8 GB); sign-off's routing check clean | run r46 and its sign-off run |
-| static IR drop | within 3% per rail | 1.57% worst drop on VDD (11.0 mV), 1.44% on VSS, from the sign-off run's own power | sign-off run of r46 |
-| DRC, LVS, equivalence | no class beyond a stock block's, clean, equal | DRC: no marker beyond the 16 rules that stock blocks break too, in the 107 of 532 windows drawn; LVS clean (traced metal, no device extraction in ASAP7); equivalence and the `rtl` check pass | sign-off run of r46 |
+| pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r49's final database |
+| scan | eight chains balanced within one flop | 8 chains of 2,213 or 2,214 flops (17,711), 8,920 shift cycles with every bit as expected | `make own-checks` on r49's final database |
+| four-state reset | no control output unknown after reset | pass | `make own-checks` on r49's synthesized netlist |
+| clock tree | insertion at most 600 ps at SS (the specification's budget, derived again from the root gates' enables), skew at most 80 ps at the rising edge | `clk` skew 78.1 ps at SS, insertion 532.7 ps at SS; `hclk` insertion 178.9 ps; sign-off's clocks check clean | `make own-checks` and the sign-off run on r49's final database |
+| idle standard-cell power | at most 15% of full load | 12.7% (6.005 of 47.265 mW) with extracted parasitics at the typical corner; idle clock 2.954 mW, registers 1.723 mW (r23: 22.2%) | `make idle-power` on r49's final database |
+| routing on M2 to M7 | no overflow | 0 overflow at global route, 29.22% of resources; 0 detailed-router violations after seven passes (88.5 min, peak 48.4 GB with swap); sign-off's routing check clean, 1,012,070 um of wire | run r49 and its sign-off run |
+| static IR drop | within 3% per rail | 1.56% worst drop on VDD (10.1 mV), 1.44% on VSS, from the sign-off run's own power | sign-off run of r49 |
+| DRC, LVS, equivalence | no class beyond a stock block's, clean, equal | drc, lvs, equiv and rtl pass (LVS by traced metal, no device extraction in ASAP7) | sign-off run of r49 |
 
 ## Using the repository
 
@@ -122,8 +112,8 @@ OpenROAD, Verilator, Icarus Verilog and Python 3.
 
 Results go to `build/`, which you can make a link to a cache folder. Every
 stage restarts when the content of its inputs changes. `make -j3 signoff`
-writes the three timing views side by side. CI runs `make ci`; it passed in 982 s at commit `f0f18f8`, and was not
-run for this landing, since runs r46 and r47 had the machine.
+writes the three timing views side by side. CI runs `make ci`; it was last run on this machine at commit `f0f18f8`
+(982 s), and not for this landing, since runs r49 to r51 had the machine.
 
 ## Documents
 
@@ -141,41 +131,34 @@ run for this landing, since runs r46 and r47 had the machine.
 
 ## Open items
 
-- Hold: r46's sign-off run misses hold at FF on one endpoint, by 7.4 ps
-  (`rst_n` through a long-wire buffer to `u_seq.rx_ok[1]`, whose routed
-  clock comes 61 ps after the mean arrival that the port's delay counts
-  from). The ECO's swaps to RVT took it from -13.0 ps and can go no
-  further, since the path's cells are RVT already. Commit `360e642` gives
-  the registers behind the input ports 40 ps more hold margin in the
-  repair. In run r47 that miss is gone, and five endpoints miss by up to
-  1.4 ps at FF in the flow's own report (the gather's `scan_opnd` into the
-  scanner lane's `line_in`), which the ECO's swaps could not mend.
-- Electrical: 23 pins over the 320 ps slew limit at SS on r46, most of
-  them on one 36-pin net whose routed slew came 36% over the global-route
-  repair's aim. Commit `360e642` raises that repair's margin from 20% to
-  30%, and in run r47 two pins stay over, by up to 3.7 ps (the flow's
-  own check at SS on the final database, not sign-off's).
-- Hand-off views: `views/` holds r47's abstract and timing models (commit
-  `360e642`), whose read-back in fresh sessions passed. A run can only pass
-  sign-off's `rebuilt` check on a commit that already holds the views that
-  it builds, so a change to the flow or the design needs one more run.
+- Sign-off: r49 (from empty) failed slack and rebuilt; r51, which restarts
+  from r49's routed design at the changed ECO, had its sign-off command
+  running when this was written. No run has yet given SIGNOFF PASS, and no
+  run from an empty folder has used the final ECO.
 - Utilization: 51.25% at the first floorplan against 52 +/- 0.5%. The
   outline was frozen at 52.09% with the RTL of commit `17e31aa`, the RTL
   change removed 5,564 cells, and the outline does not change after the
   freeze, so this miss stays.
-- Router memory: r46's router peaked at 46.8 GB of the machine's 47 GB,
-  and r47's, with 3,468 more hold buffers, was killed for want of memory
-  (record r46). What sets the router's memory has not been found, so a
-  `make signoff` of the current commit needs more memory than the machine
-  has, or a smaller hold repair.
-- Machine: r46's figures come from a 15-core AMD EPYC, on which one router
-  pass takes 40% of its time on the machine of r41. The router's second
-  pass peaks at 46.8 GB of the 47 GB, so nothing else can run beside it,
-  and on the slower machine a `make signoff` from an empty folder takes
-  about 6.5 to 7 hours rather than r46's 3.5.
-- DRC: sign-off's deck drew 107 of the die's 532 windows in r46; other
-  windows (`--seed`) were not drawn.
-- `rtl` check (r46): every item passes, with one note. 718 of the 54,873
+- Router memory: the detailed router peaks at 46.8 (r46) to 48.4 GB
+  (r49) resident, against the machine's 47 GB. r47's router was killed for
+  want of memory, and r49's finished only because the machine carried a
+  16 GB swap file, added outside the project. What sets the router's
+  memory has not been found, so a `make signoff` from empty needs more
+  memory than 47 GB or a smaller hold repair.
+- Machine: the figures come from a 15-core AMD EPYC, on which one router
+  pass takes 40% of its time on the machine of r41. From an empty folder
+  to the read views took 2 h 37 min in r49; on the slower machine a
+  `make signoff` from empty takes about 6.5 to 7 hours.
+- Repeatability: r49 and r47 ran the same flow from empty on the same
+  inputs, and their placements were equal byte for byte, but the tree
+  stage's mirroring step turned 50,346 cells in r49 and 50,344 in r47, and
+  the two runs differ from there (record r49). So a second run of one
+  commit need not give the same route, and its timing models then differ
+  from the committed ones, which fails sign-off's `rebuilt` check.
+- DRC: sign-off's deck drew 107 of the die's 532 windows in r49; other
+  windows (`--seed`) were not drawn. 52,102 markers lie in 16 rules that
+  stock blocks break too, which the check does not judge.
+- `rtl` check (r49): every item passes, with one note. 718 of the 54,873
   compare points (the scanner lane's `square` registers among them) rest on
   20,000 random cycles rather than a proof. The check compares with
   `scan_en` low only.
