@@ -239,13 +239,13 @@ estimate, and sign-off derates the SRAMs by 10%.
 Open items
 ----------
 
-The block is not signed off. Run r49's sign-off failed on slack (setup at
-SS 0.32 ps short on two paths from ``tx_i``, hold at FF 0.21 ps short on
-one register) and on the committed views. The ECO of run r51 mends both
-slack causes in the flow's own timing (setup +2.3 ps, hold +0.2 ps), and
-the views in ``views/`` are r51's; r51's sign-off had not finished when
-this guide was written. Utilization at the first floorplan is 51.25%
-against 52 +/- 0.5%, fixed by the frozen outline. The detailed router
-needs more than the 47 GB that the machine of these runs has (48.4 GB
-resident in r49, with a swap file). Take the views again from the run
-that signs the block off.
+Run r51 gives SIGNOFF PASS (setup +2.29 ps at SS, hold +0.25 ps at FF),
+and the views in ``views/`` are r51's. r51 restarts from run r49's routed
+design at the final ECO, so the release run from an empty folder is still
+to come; its views replace these if its route differs. Utilization at the
+first floorplan is 51.25% against 52 +/- 0.5%, fixed by the frozen
+outline. The detailed router needs more than the 47 GB that the machine of
+these runs has (48.4 GB resident in r49, with a swap file). The timing
+margins are small (above), so leave the block's own hold margin at the
+top, as flat timing of a block in a chip can read hold a few picoseconds
+worse than the block alone.

@@ -515,12 +515,12 @@ at the fast corner.
      - 8cced09 (ECO and after, on r49's routed database), sign-off at 7c327f2 (views only added)
      - views, then make signoff on the same build folder
      - as r49
-     - +2.3 after the ECO (flow's report)
+     - +2.3 after the ECO; sign-off +2.29 at SS, SIGNOFF PASS
      - 0 after the ECO
-     - +0.2 ps after the ECO (flow's report)
+     - +0.2 ps after the ECO; sign-off +0.25 ps at FF
      - as r49
-     - as r49
-     - not measured yet
+     - as r49; sign-off drc, lvs and routing clean
+     - 18,649 std cells (sign-off)
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone

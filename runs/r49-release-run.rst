@@ -114,4 +114,25 @@ was brought to that commit, whose flow equals ``8cced09``, before
 found every stage up to date and started the sign-off command with the
 own checks and the idle power beside it.
 
-The sign-off command was running when this record was written.
+The sign-off command (``signoff run signoff/pimc.toml -j 12 --record``,
+39 min)::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 1041 s
+    PASS  electrical   13 of 13 items passed, 1034 s
+    PASS  drc          3 of 3 items passed, 959 s
+    PASS  lvs          7 of 7 items passed, 968 s
+    PASS  routing      5 of 5 items passed, 2342 s
+    figures: ... cell_area_um2=18649 wire_length_um=1.0121e+06 power_mw=97.573 period_ns=1 setup_slack_ns=0.00229 hold_slack_ns=0.000248 ...
+    SIGNOFF PASS pimc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Own checks: scan shift, SLVT share (7.47%), pin edges, skew (78.1 ps at SS,
+insertion 532.7 ps) and the reset simulation pass; utilization fails
+(51.25%, the frozen outline, in ``signoff/pending``), so ``make signoff``
+ends with exit 1. Idle power 12.7% of full load. IR drop 1.56% on VDD and
+1.44% on VSS.
+
+r51 is not a run from an empty folder: it reuses r49's stages up to the
+route, which the final ECO does not change. A release run of a commit
+whose flow equals ``8cced09`` from an empty folder can route differently
+(r47 against r49), and its views would then fail ``rebuilt`` against r51's.

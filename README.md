@@ -8,14 +8,23 @@ from every received sample an adaptive filter (proportionate NLMS) over the
 two kernel blocks per branch that a background scanner finds strongest. It is
 one flat ASAP7 hard macro clocked at 1.0 GHz, with nine SRAMs.
 
-**Status: not signed off.** The RTL was frozen at commit `17e31aa` and
-changed once after the freeze, at commit `3b0d55e`, for three reports of run
-r23: idle power, the setup miss from `rst_n` into the slot clock gate, and a
-configuration transfer that an `hresetn` pulse could apply twice. The change
-was reviewed before it was written (`doc/design_review.rst`, C1 to C6), and
-the bench (16 of 16 items, among them the new `test=hreset_pulse`),
-coverage, mutants and the four-state reset simulation pass on it. The
-outline stays frozen.
+**Status: SIGNOFF PASS at `pimc` on run r51, not yet from an empty build
+folder, and not released.** Run r51 (commit `8cced09`, sign-off at
+`7c327f2`, which adds only r51's views) takes run r49's routed design
+through the final ECO and gives `SIGNOFF PASS pimc: 29 passed` (setup
++2.29 ps at SS, hold +0.25 ps at FF). Every own check passes except
+utilization, which the frozen outline fixes (a pending row with its
+cause). No run from an empty folder has yet used the final ECO, so the
+release run of 1.0 is still to come; see *Open items*. The figures here
+come from run r51 and its sign-off run unless a row names r49.
+
+The RTL was frozen at commit `17e31aa` and changed once after the freeze,
+at commit `3b0d55e`, for three reports of run r23: idle power, the setup
+miss from `rst_n` into the slot clock gate, and a configuration transfer
+that an `hresetn` pulse could apply twice. The change was reviewed before
+it was written (`doc/design_review.rst`, C1 to C6), and the bench (16 of
+16 items, among them `test=hreset_pulse`), coverage, mutants and the
+four-state reset simulation pass on it. The outline stays frozen.
 
 Run r49 is `make signoff` in a fresh clone of commit `31a6151` with an
 empty build folder and the Makefile's pinned 14 threads. It reached the
@@ -34,11 +43,9 @@ alone: every delay is recomputed before a flip-flop swap is judged, and
 the swaps cover every setup path under 2 ps rather than only the failing
 ones. Run r51 takes r49's routed database through that ECO and on to the
 views and `make signoff` on the same build folder. After its ECO (4,827
-swaps) the flow's own timing on the final extraction reads setup +2.3 ps
-at SS and hold +0.2 ps at FF, with no pin over the slew limit, and its
-views were read back and are the ones in `views/`. Its sign-off command
-was still running when this README was written; the figures below are
-r49's wherever r51 has none yet.
+swaps) the flow's own timing reads setup +2.3 ps and hold +0.2 ps, and its
+sign-off command passes all 29 checks that apply (record r49). Its views
+were read back and are the ones in `views/`.
 
 ![Placed registers of run r37 by unit](doc/img/placed.png)
 
@@ -64,10 +71,10 @@ north-south runs of the centre channel and beside the score SRAM.*
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | r49: -40.9 ps (TNS -3.12 ns) after the tree and its repair, -77.7 ps (TNS -24.7 ns) on the global routes, -61.0 ps (TNS -6.83 ns) routed; r51, after the ECO's 4,827 swaps: +2.3 ps in the flow's report on the final extraction (sign-off not finished) | runs r49 and r51 and their sign-off runs |
-| fabric clock | 250 MHz | met at every corner in sign-off | sign-off runs of r49 and r51 |
-| hold at FF | no negative slack | r49: +1.5 ps after the tree and its hold repair (12,488 buffers), -6.6 ps on the global routes, -9.3 ps routed; r51, after the ECO's swaps (54 flip-flops to RVT among them): +0.2 ps in the flow's report (sign-off not finished); r49's sign-off read -0.21 ps on one register and 0.32 ps short of setup on two paths | runs r49 and r51 and their sign-off runs |
-| slew, capacitance, fanout | slew at most 320 ps, clock pins at most 60 ps at typical | sign-off's electrical check passes on r49 (the ECO's slew swap took 4 pins at SS under the limit) and the flow's own check on r51 finds no pin over the limit | sign-off runs of r49 and r51 |
+| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | r49: -40.9 ps (TNS -3.12 ns) after the tree and its repair, -77.7 ps (TNS -24.7 ns) on the global routes, -61.0 ps (TNS -6.83 ns) routed; r51, after the ECO's 4,827 swaps: +2.3 ps in the flow's report on the final extraction; sign-off: setup met in both modes at every corner, +2.29 ps | runs r49 and r51 and their sign-off runs |
+| fabric clock | 250 MHz | met at every corner in sign-off | sign-off run of r51 |
+| hold at FF | no negative slack | r49: +1.5 ps after the tree and its hold repair (12,488 buffers), -6.6 ps on the global routes, -9.3 ps routed; r51, after the ECO's swaps (54 flip-flops to RVT among them): +0.2 ps in the flow's report; sign-off: hold met in both modes at every corner, +0.25 ps at FF; r49's sign-off read -0.21 ps on one register and 0.32 ps short of setup on two paths | runs r49 and r51 and their sign-off runs |
+| slew, capacitance, fanout | slew at most 320 ps, clock pins at most 60 ps at typical | sign-off's electrical check passes on r49 (the ECO's slew swap took 4 pins at SS under the limit) on r51 (4 pins at SS mended by one SLVT swap) | sign-off runs of r49 and r51 |
 | sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | sign-off run of r49, test=workload |
 | receive-to-corrected latency | at most 6 cycles | 2 | same |
 | bit-exact output | every corrected sample equals the model | 16 of 16 bench items pass | same |
@@ -75,16 +82,16 @@ north-south runs of the centre channel and beside the score SRAM.*
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% | sign-off run of r18; the mutants check passes on r49 |
 | size | about 50,000 placed cells in the requirements, corrected to 118,013 cells (the specification's Floorplan section derives it from the flops that the function fixes); the size check allows 1.5 times the limits' 100,000 at synthesis | 118,013 cells after synthesis of the frozen RTL, the corrected estimate itself; 112,449 after synthesis of the changed RTL (size check passes); 136,015 standard cells on r49's final database (fill, decap and taps excluded); one scanner lane | runs r23 and r49 |
 | outline | 3:2 at 52% starting utilization, frozen at RTL freeze | frozen 273.942 x 182.520 um core, die 276.102 x 184.680 um (50,990.5 um2); 52.09% at the first floorplan with the frozen RTL (r23), 51.25% with the changed RTL, so the own check fails (56.77% final) | `make own-checks` on r23 and r49 |
-| SLVT share | at most 32% of cells | r49: 7.13% of 136,015 standard cells, after the ECO's swaps; r51 has 461 more setup swaps to SLVT than r49 (its share not yet measured) | `make own-checks` on r49 and r51 |
+| SLVT share | at most 32% of cells | r49: 7.13% of 136,015 standard cells, after the ECO's swaps; r51: 7.47% of 136,015 | `make own-checks` on r49 and r51 |
 | pin edges, SRAM placement, halos, chains, frozen outline | as planned | every item passes | `make ci-flow` (floorplan check on the global placement) at `7038bc1` |
 | pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r49's final database |
 | scan | eight chains balanced within one flop | 8 chains of 2,213 or 2,214 flops (17,711), 8,920 shift cycles with every bit as expected | `make own-checks` on r49's final database |
 | four-state reset | no control output unknown after reset | pass | `make own-checks` on r49's synthesized netlist |
-| clock tree | insertion at most 600 ps at SS (the specification's budget, derived again from the root gates' enables), skew at most 80 ps at the rising edge | `clk` skew 78.1 ps at SS, insertion 532.7 ps at SS; `hclk` insertion 178.9 ps; sign-off's clocks check clean | `make own-checks` and the sign-off run on r49's final database |
-| idle standard-cell power | at most 15% of full load | 12.7% (6.005 of 47.265 mW) with extracted parasitics at the typical corner; idle clock 2.954 mW, registers 1.723 mW (r23: 22.2%) | `make idle-power` on r49's final database |
+| clock tree | insertion at most 600 ps at SS (the specification's budget, derived again from the root gates' enables), skew at most 80 ps at the rising edge | `clk` skew 78.1 ps at SS, insertion 532.7 ps at SS; `hclk` insertion 178.9 ps; sign-off's clocks check clean | `make own-checks` and the sign-off run on r51's final database (r49's the same) |
+| idle standard-cell power | at most 15% of full load | 12.7% (6.005 of 47.265 mW) with extracted parasitics at the typical corner; idle clock 2.954 mW, registers 1.723 mW (r23: 22.2%) | `make idle-power` on r49's final database; 12.7% again on r51's |
 | routing on M2 to M7 | no overflow | 0 overflow at global route, 29.22% of resources; 0 detailed-router violations after seven passes (88.5 min, peak 48.4 GB with swap); sign-off's routing check clean, 1,012,070 um of wire | run r49 and its sign-off run |
-| static IR drop | within 3% per rail | 1.56% worst drop on VDD (10.1 mV), 1.44% on VSS, from the sign-off run's own power | sign-off run of r49 |
-| DRC, LVS, equivalence | no class beyond a stock block's, clean, equal | drc, lvs, equiv and rtl pass (LVS by traced metal, no device extraction in ASAP7) | sign-off run of r49 |
+| static IR drop | within 3% per rail | 1.56% worst drop on VDD (10.1 mV), 1.44% on VSS, from the sign-off run's own power | sign-off runs of r49 and r51 |
+| DRC, LVS, equivalence | no class beyond a stock block's, clean, equal | drc, lvs, equiv and rtl pass (LVS by traced metal, no device extraction in ASAP7) | sign-off runs of r49 and r51 |
 
 ## Using the repository
 
@@ -131,10 +138,18 @@ writes the three timing views side by side. CI runs `make ci`; it was last run o
 
 ## Open items
 
-- Sign-off: r49 (from empty) failed slack and rebuilt; r51, which restarts
-  from r49's routed design at the changed ECO, had its sign-off command
-  running when this was written. No run has yet given SIGNOFF PASS, and no
-  run from an empty folder has used the final ECO.
+- Release: r51 signs off, but it restarts from r49's routed design at the
+  ECO, the stage that it changes, so no run from an empty folder has used
+  the final ECO, and 1.0 is not tagged. The release run is one `make
+  signoff` from a clean checkout of a commit that holds its own views;
+  since r47 and r49 diverged at the tree stage's mirroring (below), such a
+  run may route differently and then fail `rebuilt` against views built
+  by another run.
+- Margins: sign-off's slack is +2.29 ps of setup and +0.25 ps of hold on
+  r51. The ECO aims setup at 2 ps and hold at 2 ps for the flip-flops it
+  can swap; seven endpoints under 2 ps of hold stay where no swap helps.
+- `make signoff` ends with exit 1 on r51 because the utilization own check
+  fails, as listed in `signoff/pending`.
 - Utilization: 51.25% at the first floorplan against 52 +/- 0.5%. The
   outline was frozen at 52.09% with the RTL of commit `17e31aa`, the RTL
   change removed 5,564 cells, and the outline does not change after the
