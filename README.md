@@ -232,15 +232,13 @@ fixed:
   incrementally was tried in r48: in a fresh session the detailed router
   routed every net again, at more memory than a full route, and the trial
   was stopped. A miss larger than the swaps can take therefore stays open.
-- The ECO's register swaps are judged in its own session, and there two
-  of them (`u_rx.g_branch[1].fifo_value[10]` and `u_select.pair2[26]`)
-  read setup at SS 1.35 and 0.81 ns short, so the ECO undid them. Made
-  alone on the written database in a fresh session, the same two swaps
-  read setup met and hold at FF +0.3 ps, against the ECO's +0.1 ps. The
-  cause of the in-session figure has not been found. The ECO errs on the
-  cautious side there, and recomputes every delay after each undo, since
-  a trial without that read setup 1.35 ns short after its undos where the
-  written database read setup met.
+- Read incrementally, the ECO's timing misjudged flip-flop swaps: in r48
+  and r49 it read setup at SS 0.8 to 1.35 ns short just after swapping
+  `u_rx.g_branch[1].fifo_value[10]` or `u_select.pair2[26]`, while the
+  same swaps read setup met in a fresh session, and r49's undone swap left
+  sign-off's hold miss. Why the incremental figure is wrong has not been
+  found. Since commit `5c9dc8c` every delay is recomputed before each
+  judgement, which costs about 17 of the ECO's 19 minutes.
 - The registers behind the input ports, which get the larger hold margin in
   the tree stage's repair, are found by a timing-path search capped at
   5,000 endpoints (817 in r47), which stops the flow if the cap is reached.
