@@ -165,7 +165,7 @@ own grid below M8, with M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps
 at 21.6 um, and a grid from each SRAM's M4 pins to M5 and M6.
 
 The static drop passed the ir check of r49's sign-off run at 1.56% on VDD
-(10.1 mV) and 1.44% on VSS, against 3% on each rail, at the sustained workload
+(10.9 mV) and 1.44% on VSS, against 3% on each rail, at the sustained workload
 with the SRAMs' assumed power of 2.5 mW for each history SRAM and 1.5 mW for
 each park and score SRAM. The standard-cell power at full load and with the
 carrier muted is in the *Kamet-PIMC idle power* document.

@@ -41,7 +41,7 @@ r49 from empty
      - 5.9 / 11 min
      - every view loads; 2 h 37 min from the start to the read views
    * - sign-off command (12 threads) beside own checks and idle power
-     - about 35 min
+     - 43 min
      - below
 
 The sign-off command (``signoff run signoff/pimc.toml -j 12 --record``)::

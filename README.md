@@ -74,7 +74,7 @@ north-south runs of the centre channel and beside the score SRAM.*
 | core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | r49: -40.9 ps (TNS -3.12 ns) after the tree and its repair, -77.7 ps (TNS -24.7 ns) on the global routes, -61.0 ps (TNS -6.83 ns) routed; r51, after the ECO's 4,827 swaps: +2.3 ps in the flow's report on the final extraction; sign-off: setup met in both modes at every corner, +2.29 ps | runs r49 and r51 and their sign-off runs |
 | fabric clock | 250 MHz | met at every corner in sign-off | sign-off run of r51 |
 | hold at FF | no negative slack | r49: +1.5 ps after the tree and its hold repair (12,488 buffers), -6.6 ps on the global routes, -9.3 ps routed; r51, after the ECO's swaps (54 flip-flops to RVT among them): +0.2 ps in the flow's report; sign-off: hold met in both modes at every corner, +0.25 ps at FF; r49's sign-off read -0.21 ps on one register and 0.32 ps short of setup on two paths | runs r49 and r51 and their sign-off runs |
-| slew, capacitance, fanout | slew at most 320 ps, clock pins at most 60 ps at typical | sign-off's electrical check passes on r49 (the ECO's slew swap took 4 pins at SS under the limit) on r51 (4 pins at SS mended by one SLVT swap) | sign-off runs of r49 and r51 |
+| slew, capacitance, fanout | slew at most 320 ps, clock pins at most 60 ps at typical | sign-off's electrical check passes on r49 and on r51; in each, the ECO's swap of one driver to SLVT took 4 pins at SS under the limit | sign-off runs of r49 and r51 |
 | sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | sign-off run of r49, test=workload |
 | receive-to-corrected latency | at most 6 cycles | 2 | same |
 | bit-exact output | every corrected sample equals the model | 16 of 16 bench items pass | same |
@@ -90,7 +90,7 @@ north-south runs of the centre channel and beside the score SRAM.*
 | clock tree | insertion at most 600 ps at SS (the specification's budget, derived again from the root gates' enables), skew at most 80 ps at the rising edge | `clk` skew 78.1 ps at SS, insertion 532.7 ps at SS; `hclk` insertion 178.9 ps; sign-off's clocks check clean | `make own-checks` and the sign-off run on r51's final database (r49's the same) |
 | idle standard-cell power | at most 15% of full load | 12.7% (6.005 of 47.265 mW) with extracted parasitics at the typical corner; idle clock 2.954 mW, registers 1.723 mW (r23: 22.2%) | `make idle-power` on r49's final database; 12.7% again on r51's |
 | routing on M2 to M7 | no overflow | 0 overflow at global route, 29.22% of resources; 0 detailed-router violations after seven passes (88.5 min, peak 48.4 GB with swap); sign-off's routing check clean, 1,012,070 um of wire | run r49 and its sign-off run |
-| static IR drop | within 3% per rail | 1.56% worst drop on VDD (10.1 mV), 1.44% on VSS, from the sign-off run's own power | sign-off runs of r49 and r51 |
+| static IR drop | within 3% per rail | 1.56% worst drop on VDD (10.9 mV), 1.44% on VSS, from the sign-off run's own power | sign-off runs of r49 and r51 |
 | DRC, LVS, equivalence | no class beyond a stock block's, clean, equal | drc, lvs, equiv and rtl pass (LVS by traced metal, no device extraction in ASAP7) | sign-off runs of r49 and r51 |
 
 ## Using the repository
