@@ -249,7 +249,11 @@ set_dont_use [get_lib_cells $::pimc(hold_cells)]
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 check_placement -verbose
-optimize_mirroring
+# No optimize_mirroring here. Its candidates come from a hash map keyed by
+# the nets' addresses in memory (OpenROAD's source of the optimize_mirroring
+# command), so nets of equal length are taken in an order that can change
+# from run to run: runs r47 and r49 read the same tree database and mirrored
+# 50,344 and 50,346 cells, and their routes and timing models differed.
 estimate_parasitics -placement
 puts "timing repair and legalization done in [pimc_elapsed $step], $hold_buffers hold buffers"
 
