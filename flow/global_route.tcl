@@ -22,8 +22,7 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_file $::pimc(reports)/5_route_congestion.rpt -verbose
 puts "global route done in [pimc_elapsed $step]"
 
-# Time the global routes. Hold is not repaired again here: the repair
-# reroutes each net it touches, and 6,000 endpoints took over 80 minutes.
+# Time the global routes.
 estimate_parasitics -global_routing
 
 # report timing on the global routes
@@ -43,6 +42,33 @@ global_connect
 pimc_check_supplies
 puts "slew repair on the global routes done in [pimc_elapsed $step], [expr {[llength [$block getInsts]] - $before}] buffers"
 pimc_report_timing $report "after slew repair"
+
+# Repair hold on the global routes with the tree stage's margin. Run r53
+# left 136 endpoints under 0 here (291 under 5 ps), 130 of them the
+# coefficient hold registers, clocked up to 87 ps after the registers that
+# launch their data at FF, and down to -18.8 ps: more than the routed ECO's
+# flavour swaps can mend. The repair reroutes each net it touches, which
+# took over 80 minutes for 6,000 endpoints in r25, so a count over the cap
+# stops the flow rather than run for hours.
+set step [clock seconds]
+set hold_cap 2000
+set hold_ends [llength [find_timing_paths -path_delay min -scenes fast -slack_max $::pimc(hold_margin) \
+  -group_path_count $hold_cap -endpoint_path_count 1]]
+if {$hold_ends >= $hold_cap} {
+  error "$hold_ends endpoints under $::pimc(hold_margin) ps of hold on the global routes reach the cap of $hold_cap"
+}
+set before [llength [$block getInsts]]
+unset_dont_use [get_lib_cells $::pimc(hold_cells)]
+repair_timing -hold -hold_margin $::pimc(hold_margin)
+set_dont_use [get_lib_cells $::pimc(hold_cells)]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::pimc(reports)/5_route_congestion_hold.rpt
+estimate_parasitics -global_routing
+global_connect
+pimc_check_supplies
+puts "hold repair on the global routes done in [pimc_elapsed $step], $hold_ends endpoints under $::pimc(hold_margin) ps, [expr {[llength [$block getInsts]] - $before}] buffers"
+pimc_report_timing $report "after hold repair"
 
 # Repair setup on the global routes, where long nets that placement
 # estimated as short ones now miss, and route the changed nets again. It
