@@ -37,8 +37,10 @@ repair_design -slew_margin $::pimc(grt_slew_margin) -cap_margin $::pimc(grt_cap_
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::pimc(reports)/5_route_congestion_slew.rpt
-estimate_parasitics -global_routing
+# Tie the new cells' supplies before timing: global_connect after the
+# estimate leaves parasitics that a later repair refuses (EST-0104, r53).
 global_connect
+estimate_parasitics -global_routing
 pimc_check_supplies
 puts "slew repair on the global routes done in [pimc_elapsed $step], [expr {[llength [$block getInsts]] - $before}] buffers"
 pimc_report_timing $report "after slew repair"
@@ -64,8 +66,8 @@ set_dont_use [get_lib_cells $::pimc(hold_cells)]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::pimc(reports)/5_route_congestion_hold.rpt
-estimate_parasitics -global_routing
 global_connect
+estimate_parasitics -global_routing
 pimc_check_supplies
 puts "hold repair on the global routes done in [pimc_elapsed $step], $hold_ends endpoints under $::pimc(hold_margin) ps, [expr {[llength [$block getInsts]] - $before}] buffers"
 pimc_report_timing $report "after hold repair"
