@@ -501,6 +501,36 @@ at the fast corner.
      - 0 at global route (29.22%)
      - 0 router violations (88.5 min, 48.4 GB with swap); sign-off drc, lvs and routing clean
      - 18,649 std cells (sign-off)
+   * - r52
+     - 410faf5, from empty
+     - global route (stopped)
+     - 112,449, as r49
+     - as r49 through the tree database; not read after the tree repair, whose mirroring differed from r49's
+     - not read
+     - not read
+     - not read
+     - not run
+     - as r49
+   * - r53
+     - 4d0c51e, restart at the tree repair from r52's tree database
+     - detailed route, lost in its later passes when the machine was shut down
+     - as r49
+     - -43.3 after the tree repair, -81.9 at global route
+     - not recorded (logs lost)
+     - +4.9 ps after the tree repair; -18.8 ps after the slew repair on the global routes, +5.0 ps after 348 hold buffers there
+     - not recorded (logs lost)
+     - 28,384 after the first router pass
+     - as r49
+   * - r53b
+     - 4d0c51e, the same restart as r53 in another folder
+     - global route, lost with the machine
+     - as r49
+     - as r53 (``4_cts.odb`` and ``5_1_grt.odb`` equal r53's byte for byte)
+     - as r53
+     - as r53
+     - as r53
+     - not run
+     - as r49
    * - r50
      - 5c9dc8c (ECO and after, on r49's routed database)
      - fill and GDS, stopped in the views
@@ -565,6 +595,7 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-netlist.rst``,
 ``r33-clock-tree.rst``, ``r34-scan-order.rst``, ``r35-placement-padding.rst``,
 ``r36-scan-enable-chain.rst``, ``r37-changed-rtl.rst``, ``r38-bank-gates.rst``, ``r40-router-threads.rst``, ``r41-router-passes.rst``,
 ``r42-balance-window.rst``, ``r43-leaf-buffers.rst``, ``r46-clean-build.rst`` (r46 and r47),
-``r48-eco-swaps.rst``, ``r49-release-run.rst`` (r49 to r51), and the
+``r48-eco-swaps.rst``, ``r49-release-run.rst`` (r49 to r51),
+``r52-repeatability.rst`` (r52 to r54), and the
 mutant record ``m01-mutant-survivors.rst``. Run r07 (commit ``3d6d27e``) was stopped in global
 placement when r08 took its RTL with more fixes.
