@@ -1,12 +1,12 @@
 # Kamet-PIMC hand-off views
 
 These are the block's abstract and timing models, as `make views` writes
-them from the final database. The copies here come from run r51 (commit
-`8cced09`: run r49's routed database, from an empty build folder at commit
-`31a6151`, through the final ECO), whose views were read back in fresh
-sessions. The abstract equals r47's and r49's byte for byte. The timing
-models differ from r49's in about 85 of 11,904 figures each, from the
-ECO's added setup swaps on the paths from `tx_i` (records r49 to r51).
+them from the final database. The copies here come from run r54, a
+`make signoff` from an empty build folder at commit `4d0c51e`, whose views
+were read back in fresh sessions. The abstract equals r47's, r49's and
+r51's byte for byte. The timing models differ from r51's in about 2,400
+lines each, since r54's flow adds hold buffers on the global routes and
+routes differently (record r52 to r54).
 
 | file | view |
 |---|---|
