@@ -8,15 +8,20 @@ from every received sample an adaptive filter (proportionate NLMS) over the
 two kernel blocks per branch that a background scanner finds strongest. It is
 one flat ASAP7 hard macro clocked at 1.0 GHz, with nine SRAMs.
 
-**Status: SIGNOFF PASS at `pimc` on run r51, not yet from an empty build
-folder, and not released.** Run r51 (commit `8cced09`, sign-off at
-`7c327f2`, which adds only r51's views) takes run r49's routed design
-through the final ECO and gives `SIGNOFF PASS pimc: 29 passed` (setup
-+2.29 ps at SS, hold +0.25 ps at FF). Every own check passes except
-utilization, which the frozen outline fixes (a pending row with its
-cause). No run from an empty folder has yet used the final ECO, so the
-release run of 1.0 is still to come; see *Open items*. The figures here
-come from run r51 and its sign-off run unless a row names r49.
+**Status: not signed off.** Run r54 is `make signoff` from an empty build
+folder at commit `4d0c51e` with the Makefile's pinned 14 threads. Its
+sign-off command passes 28 checks, among them slack (setup +2.26 ps at SS,
+hold +1.57 ps at FF), drc, lvs, routing, electrical, clocks, ir, equiv,
+gatesim, mutants and rtl, and fails only `rebuilt`, since the committed
+views were then r51's. With r54's views committed (`a046042`, whose flow
+equals `4d0c51e`), `signoff run --only rebuilt` passes on r54's build. Of
+the own checks, scan shift, SLVT share, pin edges and the reset simulation
+pass; utilization fails, as the frozen outline fixes, and so does clock
+skew, 88.9 ps at SS against 80 ps. Both stand in `signoff/pending` with
+their causes. The figures here come from run r54 and its sign-off run
+unless a row names another run. Run r51 (r49's routed design through the
+final ECO) gave SIGNOFF PASS with 78.1 ps of skew, but not from an empty
+folder, and its flow did not repeat (below).
 
 The RTL was frozen at commit `17e31aa` and changed once after the freeze,
 at commit `3b0d55e`, for three reports of run r23: idle power, the setup
@@ -26,30 +31,26 @@ it was written (`doc/design_review.rst`, C1 to C6), and the bench (16 of
 16 items, among them `test=hreset_pulse`), coverage, mutants and the
 four-state reset simulation pass on it. The outline stays frozen.
 
-Run r49 is `make signoff` in a fresh clone of commit `31a6151` with an
-empty build folder and the Makefile's pinned 14 threads. It reached the
-read-back views in 2 h 37 min, with the detailed router at zero violations
-after seven passes (88.5 min, 48.4 GB resident at its peak, which this
-machine held only with a 16 GB swap file added outside the project). Its
-sign-off command passed 27 checks, among them drc, lvs, routing, clocks,
-electrical, ir, equiv, gatesim, mutants and rtl, and failed two: slack, by
-0.32 ps of setup at SS on two paths from `tx_i` and 0.21 ps of hold at FF
-on one register, and rebuilt, since its route differs from that of the
-committed views (record r49). Its own checks pass except utilization, which
-the frozen outline fixes (below), and idle power is 12.7% of full load.
+Runs r47 and r49 ran one flow from empty and routed differently. Runs r52
+to r54 found where they part and end it (record r52 to r54): the tree
+repair's mirroring step took its cells in the order of their memory
+addresses, and it was dropped (`240fb9c`). Since then two runs of the tree
+repair and global route from one placement gave equal databases byte for
+byte (r53 and r53b), and r54 repeated r53's figures at every stage that
+both reached. The ECO, finish and views of r54, run again on its routed
+database (r54c), gave equal databases, netlists, abstract and timing
+models. The global-route stage now also repairs hold with a 5 ps margin
+(`cd850eb`), since the park gates' branches came 77 ps late there in r53,
+and r54's routed hold before the ECO was -1.7 ps (r49: -9.3 ps).
 
-Commits `5c9dc8c` and `8cced09` mend the two slack causes in the ECO stage
-alone: every delay is recomputed before a flip-flop swap is judged, and
-the swaps cover every setup path under 2 ps rather than only the failing
-ones. Run r51 takes r49's routed database through that ECO and on to the
-views and `make signoff` on the same build folder. After its ECO (4,827
-swaps) the flow's own timing reads setup +2.3 ps and hold +0.2 ps, and its
-sign-off command passes all 29 checks that apply (record r49). Its views
-were read back and are the ones in `views/`.
+From an empty folder to the read views took 2 h 47 min in r54, with the
+detailed router at zero violations after seven passes (90.6 min, 48.3 GB
+resident at its peak, which this machine holds only with a 16 GB swap file
+added outside the project). The sign-off command took 38 min more.
 
-![Placed registers of run r37 by unit](doc/img/placed.png)
+![Placed registers of run r54 by unit](doc/img/placed.png)
 
-*Registers of run r49 after placement (the same picture as runs r37 and r46), coloured by unit, drawn by
+*Registers of run r54 after placement (byte for byte the picture of r49's), coloured by unit, drawn by
 `scripts/placement_picture.py` from the placed DEF: scanner lane blue,
 receive path red, update lane green, selector purple, coefficient file
 brown, history pink, gather olive, kernel generator cyan, MAC lanes orange,
@@ -59,9 +60,9 @@ the corners and the score SRAM S on the east band. The placer has no region
 per unit, and it puts the coefficient file east of the channel rather than
 in the west gap that the plan gives it.*
 
-![Routed design, run r49](doc/img/routed.png)
+![Routed design, run r54](doc/img/routed.png)
 
-*Signal and clock wires of run r49 (the route that r51 keeps), routed to
+*Signal and clock wires of run r54, routed to
 zero router violations, drawn by `scripts/routed_picture.py` from the final
 DEF with the supply rails and straps left out: M2 grey, M3 yellow, M4 blue,
 M5 green, M6 orange, M7 red, SRAMs outlined. M7 carries the long
@@ -71,27 +72,27 @@ north-south runs of the centre channel and beside the score SRAM.*
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | r49: -40.9 ps (TNS -3.12 ns) after the tree and its repair, -77.7 ps (TNS -24.7 ns) on the global routes, -61.0 ps (TNS -6.83 ns) routed; r51, after the ECO's 4,827 swaps: +2.3 ps in the flow's report on the final extraction; sign-off: setup met in both modes at every corner, +2.29 ps | runs r49 and r51 and their sign-off runs |
-| fabric clock | 250 MHz | met at every corner in sign-off | sign-off run of r51 |
-| hold at FF | no negative slack | r49: +1.5 ps after the tree and its hold repair (12,488 buffers), -6.6 ps on the global routes, -9.3 ps routed; r51, after the ECO's swaps (54 flip-flops to RVT among them): +0.2 ps in the flow's report; sign-off: hold met in both modes at every corner, +0.25 ps at FF; r49's sign-off read -0.21 ps on one register and 0.32 ps short of setup on two paths | runs r49 and r51 and their sign-off runs |
-| slew, capacitance, fanout | slew at most 320 ps, clock pins at most 60 ps at typical | sign-off's electrical check passes on r49 and on r51; in each, the ECO's swap of one driver to SLVT took 4 pins at SS under the limit | sign-off runs of r49 and r51 |
-| sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | sign-off run of r49, test=workload |
+| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | r54: -43.3 ps (TNS -3.98 ns) after the tree and its repair, -81.9 ps (TNS -24.8 ns) on the global routes, -74.5 ps (TNS -7.43 ns) routed; after the ECO's 4,908 swaps +2.2 ps in the flow's report on the final extraction; sign-off: setup met in both modes at every corner, +2.26 ps | run r54 and its sign-off run |
+| fabric clock | 250 MHz | met at every corner in sign-off | sign-off run of r54 |
+| hold at FF | no negative slack | r54: +4.9 ps after the tree and its hold repair (12,488 buffers), -18.8 ps on the global routes and +5.0 ps after 348 hold buffers there, -1.7 ps routed; after the ECO's swaps (35 flip-flops to RVT among them) +1.6 ps in the flow's report; sign-off: hold met in both modes at every corner, +1.57 ps at FF | run r54 and its sign-off run |
+| slew, capacitance, fanout | slew at most 320 ps, clock pins at most 60 ps at typical | sign-off's electrical check passes on r54; its ECO found no pin over the limit | sign-off run of r54 |
+| sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | sign-off run of r54, test=workload |
 | receive-to-corrected latency | at most 6 cycles | 2 | same |
 | bit-exact output | every corrected sample equals the model | 16 of 16 bench items pass | same |
-| coverage | 90% of lines and branches | 98.4% of lines, 95.5% of branches | sign-off run of r18; the coverage check passes on r49 |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% | sign-off run of r18; the mutants check passes on r49 |
-| size | about 50,000 placed cells in the requirements, corrected to 118,013 cells (the specification's Floorplan section derives it from the flops that the function fixes); the size check allows 1.5 times the limits' 100,000 at synthesis | 118,013 cells after synthesis of the frozen RTL, the corrected estimate itself; 112,449 after synthesis of the changed RTL (size check passes); 136,015 standard cells on r49's final database (fill, decap and taps excluded); one scanner lane | runs r23 and r49 |
-| outline | 3:2 at 52% starting utilization, frozen at RTL freeze | frozen 273.942 x 182.520 um core, die 276.102 x 184.680 um (50,990.5 um2); 52.09% at the first floorplan with the frozen RTL (r23), 51.25% with the changed RTL, so the own check fails (56.77% final) | `make own-checks` on r23 and r49 |
-| SLVT share | at most 32% of cells | r49: 7.13% of 136,015 standard cells, after the ECO's swaps; r51: 7.47% of 136,015 | `make own-checks` on r49 and r51 |
+| coverage | 90% of lines and branches | 98.4% of lines, 95.5% of branches | sign-off run of r18; the coverage check passes on r54 |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% | sign-off run of r18; the mutants check passes on r54 |
+| size | about 50,000 placed cells in the requirements, corrected to 118,013 cells (the specification's Floorplan section derives it from the flops that the function fixes); the size check allows 1.5 times the limits' 100,000 at synthesis | 118,013 cells after synthesis of the frozen RTL, the corrected estimate itself; 112,449 after synthesis of the changed RTL (size check passes); 136,424 standard cells on r54's final database (fill, decap and taps excluded); one scanner lane | runs r23 and r54 |
+| outline | 3:2 at 52% starting utilization, frozen at RTL freeze | frozen 273.942 x 182.520 um core, die 276.102 x 184.680 um (50,990.5 um2); 52.09% at the first floorplan with the frozen RTL (r23), 51.25% with the changed RTL, so the own check fails (56.83% final) | `make own-checks` on r23 and r54 |
+| SLVT share | at most 32% of cells | 7.62% of 136,424 standard cells, after the ECO's swaps | `make own-checks` on r54 |
 | pin edges, SRAM placement, halos, chains, frozen outline | as planned | every item passes | `make ci-flow` (floorplan check on the global placement) at `7038bc1` |
-| pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r49's final database |
-| scan | eight chains balanced within one flop | 8 chains of 2,213 or 2,214 flops (17,711), 8,920 shift cycles with every bit as expected | `make own-checks` on r49's final database |
-| four-state reset | no control output unknown after reset | pass | `make own-checks` on r49's synthesized netlist |
-| clock tree | insertion at most 600 ps at SS (the specification's budget, derived again from the root gates' enables), skew at most 80 ps at the rising edge | `clk` skew 78.1 ps at SS, insertion 532.7 ps at SS; `hclk` insertion 178.9 ps; sign-off's clocks check clean | `make own-checks` and the sign-off run on r51's final database (r49's the same) |
-| idle standard-cell power | at most 15% of full load | 12.7% (6.005 of 47.265 mW) with extracted parasitics at the typical corner; idle clock 2.954 mW, registers 1.723 mW (r23: 22.2%) | `make idle-power` on r49's final database; 12.7% again on r51's |
-| routing on M2 to M7 | no overflow | 0 overflow at global route, 29.22% of resources; 0 detailed-router violations after seven passes (88.5 min, peak 48.4 GB with swap); sign-off's routing check clean, 1,012,070 um of wire | run r49 and its sign-off run |
-| static IR drop | within 3% per rail | 1.56% worst drop on VDD (10.9 mV), 1.44% on VSS, from the sign-off run's own power | sign-off runs of r49 and r51 |
-| DRC, LVS, equivalence | no class beyond a stock block's, clean, equal | drc, lvs, equiv and rtl pass (LVS by traced metal, no device extraction in ASAP7) | sign-off runs of r49 and r51 |
+| pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r54's final database |
+| scan | eight chains balanced within one flop | 8 chains of 2,213 or 2,214 flops (17,711), 8,920 shift cycles with every bit as expected | `make own-checks` on r54's final database |
+| four-state reset | no control output unknown after reset | pass | `make own-checks` on r54's synthesized netlist |
+| clock tree | insertion at most 600 ps at SS (the specification's budget, derived again from the root gates' enables), skew at most 80 ps at the rising edge | **missed**: `clk` skew 88.9 ps at SS (77.2 ps typical, 71.1 ps FF), insertion 548.5 ps at SS; `hclk` insertion 178.0 ps; sign-off's clocks check clean. r49 and r51 gave 78.1 ps | `make own-checks` and the sign-off run on r54's final database |
+| idle standard-cell power | at most 15% of full load | 12.7% (6.021 of 47.319 mW) with extracted parasitics at the typical corner; idle clock 2.954 mW, registers 1.724 mW (r23: 22.2%) | `make idle-power` on r54's final database |
+| routing on M2 to M7 | no overflow | 0 overflow at global route, 29.67% of resources; 0 detailed-router violations after seven passes (90.6 min, peak 48.3 GB with swap); sign-off's routing check clean, 1,013,910 um of wire | run r54 and its sign-off run |
+| static IR drop | within 3% per rail | 1.56% worst drop on VDD (10.9 mV), 1.44% on VSS, from the sign-off run's own power | sign-off run of r54 |
+| DRC, LVS, equivalence | no class beyond a stock block's, clean, equal | drc, lvs, equiv and rtl pass (LVS by traced metal, no device extraction in ASAP7) | sign-off run of r54 |
 
 ## Using the repository
 
@@ -120,7 +121,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3.
 Results go to `build/`, which you can make a link to a cache folder. Every
 stage restarts when the content of its inputs changes. `make -j3 signoff`
 writes the three timing views side by side. CI runs `make ci`; it was last run on this machine at commit `f0f18f8`
-(982 s), and not for this landing, since runs r49 to r51 had the machine.
+(982 s), and not for this landing, since runs r54 to r54c had the machine.
 
 ## Documents
 
@@ -138,42 +139,45 @@ writes the three timing views side by side. CI runs `make ci`; it was last run o
 
 ## Open items
 
-- Release: r51 signs off, but it restarts from r49's routed design at the
-  ECO, the stage that it changes, so no run from an empty folder has used
-  the final ECO, and 1.0 is not tagged. The release run is one `make
-  signoff` from a clean checkout of a commit that holds its own views;
-  since r47 and r49 diverged at the tree stage's mirroring (below), such a
-  run may route differently and then fail `rebuilt` against views built
-  by another run.
-- Margins: sign-off's slack is +2.29 ps of setup and +0.25 ps of hold on
-  r51. The ECO aims setup at 2 ps and hold at 2 ps for the flip-flops it
-  can swap; seven endpoints under 2 ps of hold stay where no swap helps.
-- `make signoff` ends with exit 1 on r51 because the utilization own check
-  fails, as listed in `signoff/pending`.
+- Clock skew: 88.9 ps at SS on r54 against 80 ps. The balance step pads
+  register groups on the placement estimate, and padded branches behind
+  clock gates route later than estimated (up to 38 ps on the latest path,
+  record r52 to r54). A trial that balances on global routes instead is
+  recorded there. r49 and r51 met 80 ps at 78.1 ps from the same tree
+  database, with the tree repair's mirroring that was dropped for
+  repeatability.
+- Release: no `make signoff` from an empty folder has given SIGNOFF PASS at
+  a commit that holds its own views, and 1.0 is not tagged. r54's views are
+  committed at `a046042`, whose flow equals r54's, so a run from empty at
+  that commit is expected to rebuild them if the detailed router repeats
+  (below); its own checks would still miss skew.
+- Repeatability: synthesis through placement gave equal outputs in r47,
+  r49 and r52 (and r54's placement picture equals r49's), the tree repair
+  and global route in r53 and r53b, and the ECO, finish and views in r54
+  and r54c. Whether the detailed router
+  repeats is being checked by run r54b, which routes r54's global-route
+  database again.
+- `make signoff` ends with exit 1 on r54 because the utilization and skew
+  own checks fail, as listed in `signoff/pending`.
 - Utilization: 51.25% at the first floorplan against 52 +/- 0.5%. The
   outline was frozen at 52.09% with the RTL of commit `17e31aa`, the RTL
   change removed 5,564 cells, and the outline does not change after the
   freeze, so this miss stays.
 - Router memory: the detailed router peaks at 46.8 (r46) to 48.4 GB
-  (r49) resident, against the machine's 47 GB. r47's router was killed for
-  want of memory, and r49's finished only because the machine carried a
-  16 GB swap file, added outside the project. What sets the router's
-  memory has not been found, so a `make signoff` from empty needs more
-  memory than 47 GB or a smaller hold repair.
+  (r49) resident, against the machine's 47 GB (48.3 GB in r54). r47's
+  router was killed for want of memory, and r49's and r54's finished only
+  because the machine carried a 16 GB swap file, added outside the
+  project. What sets the router's memory has not been found, so a
+  `make signoff` from empty needs more memory than 47 GB or a smaller
+  hold repair.
 - Machine: the figures come from a 15-core AMD EPYC, on which one router
   pass takes 40% of its time on the machine of r41. From an empty folder
-  to the read views took 2 h 37 min in r49; on the slower machine a
+  to the read views took 2 h 47 min in r54; on the slower machine a
   `make signoff` from empty takes about 6.5 to 7 hours.
-- Repeatability: r49 and r47 ran the same flow from empty on the same
-  inputs, and their placements were equal byte for byte, but the tree
-  stage's mirroring step turned 50,346 cells in r49 and 50,344 in r47, and
-  the two runs differ from there (record r49). So a second run of one
-  commit need not give the same route, and its timing models then differ
-  from the committed ones, which fails sign-off's `rebuilt` check.
-- DRC: sign-off's deck drew 107 of the die's 532 windows in r49; other
-  windows (`--seed`) were not drawn. 52,102 markers lie in 16 rules that
+- DRC: sign-off's deck drew 107 of the die's 532 windows in r54; other
+  windows (`--seed`) were not drawn. 52,100 markers lie in 16 rules that
   stock blocks break too, which the check does not judge.
-- `rtl` check (r49): every item passes, with one note. 718 of the 54,873
+- `rtl` check (r54): every item passes, with one note. 718 of the 54,873
   compare points (the scanner lane's `square` registers among them) rest on
   20,000 random cycles rather than a proof. The check compares with
   `scan_en` low only.
@@ -259,3 +263,11 @@ fixed:
   finish stage gives -31.2 ps). With the new order, trial r31 agrees with
   the finish stage within 0.1 ps, and r46's ECO left hold at -7.5 ps where
   sign-off reads -7.4 ps.
+- The global-route stage stops with an error when the endpoints under its
+  5 ps hold margin reach the path search's cap of 2,000. Runs r53 and r54
+  had 291, so the stop has not been seen to act.
+- The tree stages time the tree on the placement estimate, which put the
+  padded branches behind the park and bank gates up to 38 ps early against
+  their routed wires in r54 (77 ps behind the mean at FF on r53's global
+  routes). The skew miss and most of the global-route hold repair come
+  from there.
