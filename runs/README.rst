@@ -501,6 +501,26 @@ at the fast corner.
      - 0 at global route (29.22%)
      - 0 router violations (88.5 min, 48.4 GB with swap); sign-off drc, lvs and routing clean
      - 18,649 std cells (sign-off)
+   * - r50
+     - 5c9dc8c (ECO and after, on r49's routed database)
+     - fill and GDS, stopped in the views
+     - as r49
+     - +0.1 after the ECO
+     - 0 after the ECO
+     - +0.2 ps after the ECO
+     - as r49
+     - as r49
+     - not measured
+   * - r51
+     - 8cced09 (ECO and after, on r49's routed database), sign-off at 7c327f2 (views only added)
+     - views, then make signoff on the same build folder
+     - as r49
+     - +2.3 after the ECO; sign-off +2.29 at SS, SIGNOFF PASS
+     - 0 after the ECO
+     - +0.2 ps after the ECO; sign-off +0.25 ps at FF
+     - as r49
+     - as r49; sign-off drc, lvs and routing clean
+     - 18,649 std cells (sign-off)
    * - r52
      - 410faf5, from empty
      - global route (stopped)
@@ -531,26 +551,26 @@ at the fast corner.
      - as r53
      - not run
      - as r49
-   * - r50
-     - 5c9dc8c (ECO and after, on r49's routed database)
-     - fill and GDS, stopped in the views
-     - as r49
-     - +0.1 after the ECO
-     - 0 after the ECO
-     - +0.2 ps after the ECO
-     - as r49
-     - as r49
-     - not measured
-   * - r51
-     - 8cced09 (ECO and after, on r49's routed database), sign-off at 7c327f2 (views only added)
-     - views, then make signoff on the same build folder
-     - as r49
-     - +2.3 after the ECO; sign-off +2.29 at SS, SIGNOFF PASS
-     - 0 after the ECO
-     - +0.2 ps after the ECO; sign-off +0.25 ps at FF
-     - as r49
-     - as r49; sign-off drc, lvs and routing clean
-     - 18,649 std cells (sign-off)
+   * - r54
+     - 4d0c51e, from empty; rebuilt again at a046042 (views only added)
+     - make signoff
+     - 112,449
+     - -43.3 after the tree repair, -81.9 at global route, -74.5 routed; +2.2 after the ECO; sign-off +2.26 at SS
+     - -3.98 after the tree repair, -24.8 at global route, -7.43 routed; 0 after the ECO
+     - +4.9 ps after the tree repair; -18.8 ps, then +5.0 ps after 348 hold buffers at global route; -1.7 ps routed; +1.6 ps after the ECO; sign-off +1.57 ps at FF
+     - 0 (29.67%)
+     - 0 after seven router passes; sign-off drc, lvs and routing clean
+     - 18,680 std cells (sign-off)
+   * - r54c
+     - 4d0c51e, ECO, finish and views again on r54's routed database
+     - views
+     - as r54
+     - as r54 (every database, netlist and view equal to r54's)
+     - as r54
+     - as r54
+     - as r54
+     - as r54
+     - as r54
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
