@@ -5,9 +5,9 @@ Kamet-PIMC cancels the passive intermodulation that the four transmit
 branches of a 4T4R FDD radio unit leak into its four receive branches. It is
 one flat ASAP7 hard macro with nine SRAMs, clocked at 1.0 GHz, with an
 AHB-Lite slave for its configuration. This guide gives what you need to
-place the block in a chip and connect it. The figures come from run r49 (a
-run from an empty build folder) and run r51 (r49's routed design through
-the final ECO) and their sign-off runs; *Open items* says what is open.
+place the block in a chip and connect it. The figures come from run r54 (a
+run from an empty build folder) and its sign-off run; *Open items* says
+what is open.
 
 Outline and pins
 ----------------
@@ -149,8 +149,8 @@ budget the difference.
      - 3.0
 
 The clock insertion delay of the block is given by the timing models (their
-clock tree path arcs). In run r49 it is 532.7 ps on ``clk`` at SS, with a
-skew of 78.1 ps at the rising edge, and 178.9 ps on ``hclk``. The block's own
+clock tree path arcs). In run r54 it is 548.5 ps on ``clk`` at SS, with a
+skew of 88.9 ps at the rising edge, and 178.0 ps on ``hclk``. The block's own
 targets are 600 ps of insertion at SS and 80 ps of skew. Balance the chip's
 tree on the interface paths against the models rather than against the
 targets.
@@ -164,7 +164,7 @@ and 13 M9 straps. The chip's straps must land on them. The block contains its
 own grid below M8, with M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps
 at 21.6 um, and a grid from each SRAM's M4 pins to M5 and M6.
 
-The static drop passed the ir check of r49's sign-off run at 1.56% on VDD
+The static drop passed the ir check of r54's sign-off run at 1.56% on VDD
 (10.9 mV) and 1.44% on VSS, against 3% on each rail, at the sustained workload
 with the SRAMs' assumed power of 2.5 mW for each history SRAM and 1.5 mW for
 each park and score SRAM. The standard-cell power at full load and with the
@@ -185,7 +185,7 @@ Full scan uses eight chains of 2,213 or 2,214 flops (17,711 in all). Chain 7
 begins in the ``hclk`` domain, and every chain ends in the ``clk`` domain. A
 lockup latch (``DLLx1``) sits wherever a chain passes to another clock or
 another branch of the tree. The chain order is in ``scan_chains.txt`` beside
-the final database. In run r49 every chain shifts every bit as expected in
+the final database. In run r54 every chain shifts every bit as expected in
 8,920 shift cycles.
 
 In the shift mode ``scan_en`` is high, both ``clk`` and ``hclk`` carry one
@@ -239,13 +239,14 @@ estimate, and sign-off derates the SRAMs by 10%.
 Open items
 ----------
 
-Run r51 gives SIGNOFF PASS (setup +2.29 ps at SS, hold +0.25 ps at FF),
-and the views in ``views/`` are r51's. r51 restarts from run r49's routed
-design at the final ECO, so the release run from an empty folder is still
-to come; its views replace these if its route differs. Utilization at the
-first floorplan is 51.25% against 52 +/- 0.5%, fixed by the frozen
-outline. The detailed router needs more than the 47 GB that the machine of
-these runs has (48.4 GB resident in r49, with a swap file). The timing
-margins are small (above), so leave the block's own hold margin at the
-top, as flat timing of a block in a chip can read hold a few picoseconds
-worse than the block alone.
+The block is not signed off. Run r54's sign-off command passes every check
+that applies (setup +2.26 ps at SS, hold +1.57 ps at FF), ``rebuilt``
+once r54's views were committed, and the views in ``views/`` are r54's.
+The block's own skew target is missed: 88.9 ps at SS against 80 ps, on the
+park and bank gates' padded branches, so the timing models carry that
+spread within the block. Utilization at the first floorplan is 51.25%
+against 52 +/- 0.5%, fixed by the frozen outline. The detailed router
+needs more than the 47 GB that the machine of these runs has (48.3 GB
+resident in r54, with a swap file). The timing margins are small (above),
+so leave the block's own hold margin at the top, as flat timing of a block
+in a chip can read hold a few picoseconds worse than the block alone.
