@@ -571,6 +571,26 @@ at the fast corner.
      - as r54
      - as r54
      - as r54
+   * - r54b
+     - 4d0c51e, detailed route again from r54's global-route database
+     - detailed route
+     - as r54
+     - as r54
+     - as r54
+     - as r54
+     - as r54
+     - as r54 at every pass; ``5_route.odb`` equal to r54's byte for byte
+     - as r54
+   * - t55
+     - trial on a046042: the tree stage's balance timed on global routes (not committed)
+     - clock tree, stopped by GRT-0116 in its first incremental reroute
+     - as r54
+     - not reached; r54's global routes give 72.5 ps of ``clk`` skew at SS against 88.9 ps routed
+     - not reached
+     - not reached
+     - congestion after 249 unlegalized pad buffers
+     - not run
+     - as r54
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone

@@ -204,8 +204,8 @@ The balance step pads register groups on the placement estimate, which put
 this branch 38 ps early against its routed wires. It takes the estimate
 for the spread of whole groups, so a padded branch whose wires route long
 ends late. r49 and r51 (the same tree database, with the tree repair's
-mirroring) gave 78.1 ps at SS. The trial below times the balance on global
-routes instead.
+mirroring) gave 78.1 ps at SS. Trial t55 below tried to time the balance
+on global routes instead.
 
 r54c: the ECO, finish and views again
 -------------------------------------
@@ -219,3 +219,42 @@ are equal byte for byte. ``6_final.spef`` and ``pimc_slow.spef`` differ
 only in their ``*DATE`` line, and ``6_final.gds`` only in the 176 date
 fields of its library and structure headers (a hash with those fields
 zeroed is the same). So from a routed database on, the flow repeats.
+
+r54b: the detailed route again
+------------------------------
+
+Run r54b copies r54's build folder up to the global-route database into
+another folder and runs ``make route`` there at the same commit and 14
+threads, once r54's ``make`` had ended (10:44 to 12:08, 84 min). Its
+passes left r54's counts (28,384, 3,212, 1,987, 41, 1, 1, 0), and its
+``5_route.odb`` and ``route.guide`` equal r54's byte for byte. With r53,
+r53b and r54c, every stage of the flow has now been shown to repeat at the
+pinned thread count, so a ``make signoff`` from empty at ``a046042`` is
+expected to rebuild r54's database and views. That run has not been made.
+
+t55: the balance timed on global routes (trial, failed)
+-------------------------------------------------------
+
+The trial changed the tree stage to route every net globally after the
+trunk delay was lowered, to time the balance and the SRAM pads on those
+routes, and to route the changed nets again incrementally after each
+round. It started from r54's placement at 14 threads after r54b and
+stopped after 3.4 min, in the first reroute after the balance's first
+round (249 pad buffers, placed beside their pins and not yet legalized)::
+
+      clk round 0: 350 groups, latest 562.7 ps, 249 buffers added below 517.7 ps
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Beside it, every sink's arrival at SS was read on r54's own global-route
+database. The global routes give ``clk`` a spread of 72.5 ps (496.6 to
+569.1 ps), where r54's extracted routes give 88.9 ps. The latest sink is
+the same on both (``hold_coef[9]``), but the routed arrivals lie 11 to
+50 ps (27.5 ps on average) before the global-route ones, by an amount
+that differs from sink to sink: the MAC lane's earliest flop moves 39 ps,
+``hold_coef[9]`` 21 ps. So a balance on global routes would also have met
+80 ps where the routed tree misses it, and the trial was not taken into
+the flow. The spread that decides the skew appears only on the detailed
+routes, which leaves two ways to try: a clock estimate calibrated on
+extracted routes of this design, or padding the early register groups in
+the ECO on the routed database, which would take the ECO beyond flavour
+swaps.

@@ -37,9 +37,10 @@ repair's mirroring step took its cells in the order of their memory
 addresses, and it was dropped (`240fb9c`). Since then two runs of the tree
 repair and global route from one placement gave equal databases byte for
 byte (r53 and r53b), and r54 repeated r53's figures at every stage that
-both reached. The ECO, finish and views of r54, run again on its routed
-database (r54c), gave equal databases, netlists, abstract and timing
-models. The global-route stage now also repairs hold with a 5 ps margin
+both reached. The detailed route of r54, run again from its global routes
+(r54b), gave an equal routed database, and its ECO, finish and views, run
+again on that database (r54c), gave equal databases, netlists, abstract
+and timing models. The global-route stage now also repairs hold with a 5 ps margin
 (`cd850eb`), since the park gates' branches came 77 ps late there in r53,
 and r54's routed hold before the ECO was -1.7 ps (r49: -9.3 ps).
 
@@ -142,21 +143,25 @@ writes the three timing views side by side. CI runs `make ci`; it was last run o
 - Clock skew: 88.9 ps at SS on r54 against 80 ps. The balance step pads
   register groups on the placement estimate, and padded branches behind
   clock gates route later than estimated (up to 38 ps on the latest path,
-  record r52 to r54). A trial that balances on global routes instead is
-  recorded there. r49 and r51 met 80 ps at 78.1 ps from the same tree
-  database, with the tree repair's mirroring that was dropped for
-  repeatability.
+  record r52 to r54). r54's global routes give only 72.5 ps, since the
+  routed arrivals fall 11 to 50 ps before them by sink, so trial t55, which
+  timed the balance on global routes, would not have caught the miss either
+  (it also stopped on congestion from its unlegalized pads). r49 and r51
+  met 80 ps at 78.1 ps from the same tree database, with the tree repair's
+  mirroring that was dropped for repeatability. What is left to try is a
+  clock estimate calibrated on this design's extracted routes, or padding
+  early groups in the ECO on the routed database.
 - Release: no `make signoff` from an empty folder has given SIGNOFF PASS at
   a commit that holds its own views, and 1.0 is not tagged. r54's views are
-  committed at `a046042`, whose flow equals r54's, so a run from empty at
-  that commit is expected to rebuild them if the detailed router repeats
-  (below); its own checks would still miss skew.
+  committed at `a046042`, whose flow equals r54's, and every stage has been
+  shown to repeat (below), so a run from empty at that commit is expected
+  to rebuild r54 and pass the sign-off command; that run has not been made,
+  and its own checks would still miss skew.
 - Repeatability: synthesis through placement gave equal outputs in r47,
   r49 and r52 (and r54's placement picture equals r49's), the tree repair
-  and global route in r53 and r53b, and the ECO, finish and views in r54
-  and r54c. Whether the detailed router
-  repeats is being checked by run r54b, which routes r54's global-route
-  database again.
+  and global route in r53 and r53b, the detailed route in r54 and r54b, and
+  the ECO, finish and views in r54 and r54c, each at 14 threads. Other
+  thread counts were not tried.
 - `make signoff` ends with exit 1 on r54 because the utilization and skew
   own checks fail, as listed in `signoff/pending`.
 - Utilization: 51.25% at the first floorplan against 52 +/- 0.5%. The
@@ -270,4 +275,5 @@ fixed:
   padded branches behind the park and bank gates up to 38 ps early against
   their routed wires in r54 (77 ps behind the mean at FF on r53's global
   routes). The skew miss and most of the global-route hold repair come
-  from there.
+  from there, and neither the placement estimate nor the global routes
+  (72.5 ps in r54) foresee the routed spread.
