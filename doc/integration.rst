@@ -246,7 +246,7 @@ The block's own skew target is missed: 88.9 ps at SS against 80 ps, on the
 park and bank gates' padded branches, so the timing models carry that
 spread within the block. Utilization at the first floorplan is 51.25%
 against 52 +/- 0.5%, fixed by the frozen outline. The detailed router
-needs more than the 47 GB that the machine of these runs has (48.3 GB
-resident in r54, with a swap file). The timing margins are small (above),
+peaked at 48.3 GB resident in r54, against the 47 GB of the machine of
+these runs, which carried a swap file. The timing margins are small (above),
 so leave the block's own hold margin at the top, as flat timing of a block
 in a chip can read hold a few picoseconds worse than the block alone.

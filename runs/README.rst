@@ -561,16 +561,6 @@ at the fast corner.
      - 0 (29.67%)
      - 0 after seven router passes; sign-off drc, lvs and routing clean
      - 18,680 std cells (sign-off)
-   * - r54c
-     - 4d0c51e, ECO, finish and views again on r54's routed database
-     - views
-     - as r54
-     - as r54 (every database, netlist and view equal to r54's)
-     - as r54
-     - as r54
-     - as r54
-     - as r54
-     - as r54
    * - r54b
      - 4d0c51e, detailed route again from r54's global-route database
      - detailed route
@@ -580,6 +570,16 @@ at the fast corner.
      - as r54
      - as r54
      - as r54 at every pass; ``5_route.odb`` equal to r54's byte for byte
+     - as r54
+   * - r54c
+     - 4d0c51e, ECO, finish and views again on r54's routed database
+     - views
+     - as r54
+     - as r54 (every database, netlist and view equal to r54's)
+     - as r54
+     - as r54
+     - as r54
+     - as r54
      - as r54
    * - t55
      - trial on a046042: the tree stage's balance timed on global routes (not committed)

@@ -45,9 +45,10 @@ and timing models. The global-route stage now also repairs hold with a 5 ps marg
 and r54's routed hold before the ECO was -1.7 ps (r49: -9.3 ps).
 
 From an empty folder to the read views took 2 h 47 min in r54, with the
-detailed router at zero violations after seven passes (90.6 min, 48.3 GB
-resident at its peak, which this machine holds only with a 16 GB swap file
-added outside the project). The sign-off command took 38 min more.
+detailed router at zero violations after seven passes (90.6 min, a peak
+of 48,345,316 kB resident by `/usr/bin/time`, on a machine of 47 GB that
+carried a 16 GB swap file added outside the project; how much of the swap
+r54 used was not recorded). The sign-off command took 38 min more.
 
 ![Placed registers of run r54 by unit](doc/img/placed.png)
 
@@ -170,9 +171,9 @@ writes the three timing views side by side. CI runs `make ci`; it was last run o
   freeze, so this miss stays.
 - Router memory: the detailed router peaks at 46.8 (r46) to 48.4 GB
   (r49) resident, against the machine's 47 GB (48.3 GB in r54). r47's
-  router was killed for want of memory, and r49's and r54's finished only
-  because the machine carried a 16 GB swap file, added outside the
-  project. What sets the router's memory has not been found, so a
+  router was killed for want of memory, and r49's finished only because
+  the machine carried a 16 GB swap file, added outside the project; r54's
+  ran with the same swap file, whose use was not recorded. What sets the router's memory has not been found, so a
   `make signoff` from empty needs more memory than 47 GB or a smaller
   hold repair.
 - Machine: the figures come from a 15-core AMD EPYC, on which one router
