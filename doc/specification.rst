@@ -422,9 +422,12 @@ Both resets are synchronous to their own clocks and active low.
 ``rst_n`` alone
    Every core register returns to its reset value, the sample index restarts
    at 0, and the nine SRAMs are cleared: the 64 history words in parallel
-   within the 256 park and score words. ``tx_ready`` and ``rx_ready`` stay low,
-   and ``cor_valid`` low, until the last registered copy of the reset and the
-   clear have ended. A level that says the core is unavailable crosses into
+   within the 256 park and score words. ``tx_ready``, ``rx_ready`` and
+   ``cor_valid`` are low from the cycle after the ``clk`` edge that samples
+   ``rst_n`` low until the clear has ended. A transmit or receive sample
+   whose transfer falls on that edge is discarded. At power-on, when the
+   first edge may not reach the core, they are low from the cycle after the
+   second edge at the latest. A level that says the core is unavailable crosses into
    ``hclk``. While it is high an indirect SRAM access ends with an ERROR
    response, a ``COMMIT`` completes at once, and an acknowledge is not
    believed. When it falls the register file sends the image again and sets
@@ -482,7 +485,15 @@ acknowledge toggle loads the synchronized request toggle, so the end of a core
 reset makes no acknowledge. While the core is unavailable the register file
 returns its request toggle to 0, so the acknowledge follows it to 0. This also
 aligns the two toggles at power-on, so ``rst_n`` must be asserted at power-on.
-One cycle of ``rst_n`` resets every core register.
+
+The core reset lasts one ``clk`` edge longer than ``rst_n``. A register on
+the ungated trunk samples ``rst_n``, and the core is in reset while either
+``rst_n`` or that register is low. At power-on the always-on root gate passes
+no edge until its enable register has been clocked once, and every root gate
+passes the second edge, which the core reset still covers. The root gate
+enables open during the core reset from registers, so ``rst_n`` reaches no
+gate enable in the same cycle. One cycle of ``rst_n`` resets every core
+register.
 
 Clocks and modes
 ----------------

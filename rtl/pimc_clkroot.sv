@@ -5,6 +5,7 @@ module pimc_clkroot (
   input  logic test_en,
   input  logic gate_dp_en,
   input  logic gate_res_en,
+  output logic rst_stretch_n,
   output logic clk_aon,
   output logic clk_dp,
   output logic clk_res
@@ -13,6 +14,7 @@ module pimc_clkroot (
   logic aon_en;
   logic dp_en;
   logic res_en;
+  logic rst_last_n;
 
   // Hold the always-on enable in a flop like the other two, because OpenSTA
   // passes no edge through a clock gate whose enable is tied high.
@@ -22,10 +24,18 @@ module pimc_clkroot (
     .QN  (aon_en)
   );
 
+  // Stretch the core reset over one more edge. At power-on the always-on gate can miss the first
+  // edge, because its enable flop is valid only once clocked, and every root gate passes the second.
+  always_ff @(posedge clk) begin
+    rst_last_n <= rst_n;
+  end
+
+  assign rst_stretch_n = rst_n & rst_last_n;
+
   // open both gates during reset so that every register takes it
   always_ff @(posedge clk) begin
-    dp_en <= gate_dp_en | ~rst_n;
-    res_en <= gate_res_en | ~rst_n;
+    dp_en <= gate_dp_en | ~rst_stretch_n;
+    res_en <= gate_res_en | ~rst_stretch_n;
   end
 
   pimc_icg u_gate_aon (

@@ -3,11 +3,12 @@ module pimc_kgen (
   input  logic         clk_aon,
   input  logic         clk_dp,
   input  logic         rst_n,
+  input  logic         rst_port_n,
   input  logic         test_en,
   input  logic         stall,
   input  logic [3:0]   phase,
   input  logic         slot_start,
-  input  logic         clearing,
+  input  logic         core_busy,
   input  logic [47:0]  triple,
   input  logic [47:0]  triple_next,
   input  logic         cfg_pending,
@@ -87,17 +88,19 @@ module pimc_kgen (
   logic [31:0]        kernel;
 
   // hold one transmit sample per branch
-  // The holding registers accept in stall cycles too, because a waiting slot needs them.
+  // The holding registers accept in stall cycles too, because a waiting slot needs them. Their
+  // flags and tx_ready take the core reset ahead of its registered copy, to close the port at the
+  // edge that samples rst_n low, and core_busy keeps it closed until the clear ends.
   assign accept = tx_valid & tx_ready;
   assign held_next = slot_start ? 4'b0 : (tx_held | accept);
 
   always_ff @(posedge clk_aon) begin
-    if (!rst_n) begin
+    if (!rst_port_n) begin
       tx_held <= '0;
       tx_ready <= '0;
     end else begin
       tx_held <= held_next;
-      tx_ready <= ~held_next & {4{!clearing}};
+      tx_ready <= ~held_next & {4{!core_busy}};
     end
   end
 

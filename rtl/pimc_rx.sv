@@ -4,6 +4,7 @@ module pimc_rx
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_port_n,
   input  logic        test_en,
   input  logic        core_busy,
   input  logic [3:0]  phase,
@@ -256,9 +257,18 @@ module pimc_rx
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         held <= '0;
-        rx_ready[b] <= 1'b0;
       end else begin
         held <= held_next;
+      end
+    end
+
+    // Reset rx_ready and cor_valid from the core reset ahead of its registered copy, to close the
+    // ports at the edge that samples rst_n low. core_busy keeps them closed after that edge, while
+    // the registers behind them may still hold values from before their own reset.
+    always_ff @(posedge clk) begin
+      if (!rst_port_n) begin
+        rx_ready[b] <= 1'b0;
+      end else begin
         rx_ready[b] <= ready_next;
       end
     end
@@ -341,15 +351,20 @@ module pimc_rx
     assign take_buffer = out_free & (waiting != 2'd0);
     assign take_result = out_free & (waiting == 2'd0) & sub_valid;
 
+    // output handshake
+    always_ff @(posedge clk) begin
+      if (!rst_port_n) begin
+        cor_valid[b] <= 1'b0;
+      end else if (out_free) begin
+        cor_valid[b] <= (take_buffer | take_result) & ~core_busy;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        cor_valid[b] <= 1'b0;
         waiting <= '0;
         send_slot <= '0;
       end else begin
-        if (out_free) begin
-          cor_valid[b] <= take_buffer | take_result;
-        end
         if (sub_valid && !take_result && !take_buffer) begin
           waiting <= waiting + 2'd1;
         end else if (take_buffer && !sub_valid) begin
