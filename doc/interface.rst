@@ -316,11 +316,16 @@ Where requests meet
    * - a swap and an update in flight
      - the update goes to the block that its operands were read for; if that
        block has been parked, to the parked copy
-   * - ``COMMIT`` or ``SRAM_CMD`` while a transfer is in flight
-     - wait states until the transfer in flight is acknowledged, then the new
-       one is sent
+   * - ``COMMIT`` or ``SRAM_CMD`` while a transfer is in flight, or while
+       the image that follows a reset has yet to be acknowledged
+     - wait states until that transfer is acknowledged, then the new one is
+       sent as a transfer of its own
    * - an indirect SRAM access while the core is in reset or clearing
      - ERROR response
+   * - an indirect SRAM access and a core reset that begins after the core
+       has acknowledged it
+     - ERROR, or OKAY with the data of the access if the acknowledge crosses
+       before the core-unavailable level
    * - ``COMMIT`` while the core is in reset or clearing
      - OKAY at once; the image is sent when the core becomes available
    * - a write to a configuration register while a transfer is in flight

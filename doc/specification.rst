@@ -401,6 +401,8 @@ effect at that index, and the model follows it.
 
 After each reset of either domain the whole image is sent again, so that the
 core always runs the configuration that the register file reads back. A
+``COMMIT`` or ``SRAM_CMD`` that arrives before that image has been acknowledged
+is held in wait states and then sent as a transfer of its own. A
 transfer that has been sent takes effect exactly once, even if ``hresetn``
 falls before it is acknowledged (see *Resets*). Within
 the image the triple table is 48 bits, entry ``k`` in bits ``6k+5 : 6k`` with
@@ -427,8 +429,11 @@ Both resets are synchronous to their own clocks and active low.
    clear have ended. A level that says the core is unavailable crosses into
    ``hclk``. While it is high an indirect SRAM access ends with an ERROR
    response, a ``COMMIT`` completes at once, and an acknowledge is not
-   believed. When it falls the register file sends the image again and sets
-   ``STATUS.LISTS_LOST``. The eligibility lists were cleared with the score
+   believed. Only the status that the core returns with an acknowledge is
+   kept through the reset, until the next transfer is applied, so an
+   acknowledge that is believed just before the level is seen returns its own
+   status. When the level falls the register file sends the image again and
+   sets ``STATUS.LISTS_LOST``. The eligibility lists were cleared with the score
    SRAM, so no block can be swapped in until the host has written them again.
    Both sources must restart at sample 0.
 

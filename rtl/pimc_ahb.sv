@@ -161,9 +161,12 @@ module pimc_ahb
   assign is_send = (word == A_COMMIT) | (word == A_SRAM_CMD);
 
   // crossing handshake
+  // A command that finds the image still to be sent again after a reset keeps waiting until that
+  // image has been acknowledged, and then goes as a transfer of its own, so that CFG_COUNT counts
+  // both and the reset image never carries an SRAM access.
   assign believe = flight & (ack_seen == req_tgl) & ~busy_sync;
   assign can_send = ~flight & (ack_seen == req_tgl) & ~busy_sync & (settle == '0);
-  assign send_cmd = dp_cmd & can_send;
+  assign send_cmd = dp_cmd & can_send & ~resend;
   assign send = send_cmd | (resend & can_send);
   assign busy_fall = busy_prev & ~busy_sync;
 

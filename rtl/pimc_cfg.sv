@@ -57,6 +57,7 @@ module pimc_cfg
   logic capture_clk;
   logic apply_clk;
   logic status_clk;
+  logic counting;
 
   pimc_sync u_req_sync (
     .clk (clk),
@@ -168,25 +169,32 @@ module pimc_cfg
   assign host_word = cfg.sram_word;
   assign host_wdata = cfg.sram_wdata;
 
+  // note the first apply after a core reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counting <= 1'b0;
+    end else if (apply) begin
+      counting <= 1'b1;
+    end
+  end
+
   // status returned with the acknowledge
+  // A core reset leaves the status as it is. The register file can still take it for an
+  // acknowledge that toggled just before the reset, so it must hold until the next apply.
   pimc_icg u_status_gate (
     .clk     (clk),
-    .en      (!rst_n | apply | read_end),
+    .en      (apply | read_end),
     .test_en (test_en),
     .gclk    (status_clk)
   );
 
   always_ff @(posedge status_clk) begin
-    if (!rst_n) begin
-      status <= '0;
-    end else begin
-      if (apply) begin
-        status.index <= cfg_index;
-        status.count <= status.count + 16'd1;
-      end
-      if (read_end) begin
-        status.sram_rdata <= host_rdata;
-      end
+    if (apply) begin
+      status.index <= cfg_index;
+      status.count <= counting ? status.count + 16'd1 : 16'd1;
+    end
+    if (read_end) begin
+      status.sram_rdata <= host_rdata;
     end
   end
 

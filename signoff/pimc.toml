@@ -40,7 +40,7 @@ reason = "the image is held while its request toggle is in flight, and the core 
 scheme = "qualified"
 from = ["u_cfg.status"]
 to = ["u_ahb.ahb_hrdata", "u_ahb.cfg_count", "u_ahb.cfg_index", "u_ahb.sram_rdata"]
-reason = "the status settles a cycle before the acknowledge toggles, and the register file takes it only while the synchronized acknowledge is believed"
+reason = "the status changes only when the core applies a transfer or ends its SRAM read, a cycle before the acknowledge toggles, and a core reset leaves it as it is, so it holds until the next request, which the register file sends only after it has taken the status on the believed acknowledge"
 
 [[mode]]
 name = "func"
