@@ -142,9 +142,10 @@ Each transmit branch has its own holding register. ``tx_ready[b]`` is high
 while the register of branch ``b`` is empty. A slot takes all four registers at
 once, so the four ``tx_valid`` may be skewed by any number of cycles without a
 loss. Transmit samples must lead their receive samples by at least two slots
-for the core to run without receive stalls. If transmit leads by more than
-three slots, the sequencer waits for the receive streams and ``tx_ready``
-stays low.
+for the core to run without receive stalls. The lead counts from the start of
+slot ``n``, when transmit sample ``n`` leaves the holding registers. If
+transmit leads by more than three slots, the sequencer waits for the receive
+streams and ``tx_ready`` stays low.
 
 ``rx_ready[b]`` rises for receive sample ``n`` once slot ``n`` has started and,
 if the branch is enabled at slot ``n``, once ``est_b[n]`` exists. Each
@@ -276,10 +277,13 @@ Registers
      - ``STATUS``
      - RO, W1C
      - 0 ``READY``, 1 ``LISTS_LOST``, 2 ``BUSY``
-     - 0x2
+     - 0x6, with ``READY`` following the core
      - core available; eligibility lists lost in a core reset (write 1 to
        clear); a transfer in flight, or an image waiting to be sent after
        a reset
+
+Bits outside the listed fields read as 0 and ignore writes. A read of
+``COMMIT`` or ``SRAM_CMD`` returns 0 and sends nothing.
 
 A triple entry names branch numbers 0 to 3: kernel ``k`` is
 ``x_a * x_b * conj(x_c)``.
@@ -308,11 +312,14 @@ Where requests meet
      - never in the same cycle; the access is made between slots, so a read
        of a score word returns the value before or after any one selector
        update, and that order is free
-   * - an indirect write and the selector on the same word
-     - cannot meet on score words, since eligibility (words 128 to 135) is
-       written only by the host and scores only by the selector; on a park
-       word a host write and a park or restore by the selector are in a free
-       order
+   * - an indirect write and a swap on the same park word
+     - for a swap that takes effect at slot ``n_s``, the restore in slot
+       ``n_s - 2`` sees a host write that takes effect at index ``n_s - 2`` or
+       earlier, and the park write in slot ``n_s + 3`` replaces one that takes
+       effect at ``n_s + 3`` or earlier
+   * - an indirect write and the selector on the same score word
+     - a host write to a score word (0 to 127) and the selector's update of it
+       are in a free order, and the host's value can be lost
    * - a swap and an update in flight
      - the update goes to the block that its operands were read for; if that
        block has been parked, to the parked copy

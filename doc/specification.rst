@@ -278,7 +278,9 @@ correlators. A window is ``2**W`` consecutive residual indices, aligned to a
 multiple of ``2**W``, with ``W`` from 7 to 10 as in effect at the slot whose
 index is the residual's. The scan step ``s`` is 0 after a reset and advances,
 modulo ``128 / L``, at every live residual index ``m > 0`` that starts a
-window. In step ``s``, lane
+window. A window that starts in a muted span keeps the step and is discarded,
+so the blocks of its lags are decided only after those lags have been scanned
+again. In step ``s``, lane
 ``j`` covers the group ``g = s*L + j``: lag ``lag = g / 2``, branches
 ``2*(g mod 2)`` and ``2*(g mod 2) + 1``, and all eight kernels. Two lanes cover
 one lag of every kernel and branch per window, so a full rescan of the 2,048
@@ -358,8 +360,8 @@ Park SRAM ``b`` holds every block of branch ``b``. Block ``blk`` takes words
 the lower 16 bits.
 
 The score SRAM holds the scores in words 0 to 127 and the eligibility lists in
-words 128 to 135, so the selector's writes and the host's never meet on one
-word. Block ``(b, k, j)`` has the score number ``beta = (4j + b)*8 + k``; its
+words 128 to 135. The selector writes only the scores. Block ``(b, k, j)`` has
+the score number ``beta = (4j + b)*8 + k``; its
 score is bits ``[16*(beta mod 4) + 15 : 16*(beta mod 4)]`` of word
 ``beta / 4``, and its eligibility bit is bit ``beta mod 64`` of word
 ``128 + beta / 64``. A bit of 1 makes the block eligible.
@@ -399,8 +401,10 @@ acknowledge toggle. The transfer that brought the image records the sample
 index ``n`` of the slot that it preceded in ``CFG_INDEX``. Every field takes
 effect at that index, and the model follows it.
 
-After each reset of either domain the whole image is sent again, so that the
-core always runs the configuration that the register file reads back. A
+After each reset of either domain the whole image is sent again. When the two
+resets overlap, the image is sent once, after both have ended. Until it takes
+effect after a core reset, the core runs the reset values of the register table
+(*Kamet-PIMC interface*, Registers). A
 transfer that has been sent takes effect exactly once, even if ``hresetn``
 falls before it is acknowledged (see *Resets*). Within
 the image the triple table is 48 bits, entry ``k`` in bits ``6k+5 : 6k`` with
@@ -430,7 +434,8 @@ Both resets are synchronous to their own clocks and active low.
    believed. When it falls the register file sends the image again and sets
    ``STATUS.LISTS_LOST``. The eligibility lists were cleared with the score
    SRAM, so no block can be swapped in until the host has written them again.
-   Both sources must restart at sample 0.
+   Both sources must restart at sample 0, and if sample 0 must run on the
+   host's configuration, only once ``STATUS.BUSY`` reads 0.
 
 ``hresetn`` alone
    The register file returns to its reset values, with ``LISTS_LOST`` set, and
