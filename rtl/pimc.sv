@@ -82,6 +82,7 @@ module pimc
   logic           cfg_apply;
   logic [31:0]    cfg_index;
   logic           unmute_clear;
+  logic           unmute_clear_res;
 
   // configuration
   cfg_image_t     cfg;
@@ -188,6 +189,7 @@ module pimc
     .gate_dp_en   (gate_dp_en),
     .gate_res_en  (gate_res_en),
     .unmute_clear (unmute_clear),
+    .unmute_clear_res (unmute_clear_res),
     .est_strobe   (est_strobe),
     .est_index    (est_index),
     .est_push     (est_push),
@@ -288,7 +290,7 @@ module pimc
       .stall        (stall[RG_EAST]),
       .phase        (phase),
       .slot_start   (slot_start[RG_EAST]),
-      .unmute_clear (unmute_clear),
+      .unmute_clear (unmute_clear_res),
       .scan_enable  (cfg.scan),
       .res_r        (res_r),
       .res_en       (res_en),
@@ -351,7 +353,7 @@ module pimc
     .phase        (phase),
     .slot_start   (slot_start[RG_EAST_GAP]),
     .slot_n       (slot_n),
-    .unmute_clear (unmute_clear),
+    .unmute_clear (unmute_clear_res),
     .slot_en      (slot_en),
     .res_valid    (res_valid),
     .res_live     (res_live),

@@ -38,6 +38,7 @@ module pimc_seq
   output logic               gate_dp_en,
   output logic               gate_res_en,
   output logic               unmute_clear,
+  output logic               unmute_clear_res,
 
   output logic               est_strobe,
   output logic [31:0]        est_index,
@@ -136,8 +137,9 @@ module pimc_seq
   assign next_decision = clear_done | (running & !waiting & (phase == 4'd14)) | (decide & !go);
 
   // A transfer that clears MUTE waits until both root gates have been open for two cycles.
+  // A gate that closes in the cycle that would schedule the transfer counts as closed.
   assign unmute_pending = cfg_pending & cfg.mute & !cfg_next.mute;
-  assign unmute_hold = unmute_pending & (open_count < 2'd2);
+  assign unmute_hold = unmute_pending & ((open_count < 2'd2) | dp_close | res_close);
 
   // Stop clk_dp after slot M + 1 and clk_res after slot M + 4, once est[M-1] and residual M-1
   // have left. Each gate stops after phase 15 and opens in a stall cycle, so the gated units
@@ -146,11 +148,15 @@ module pimc_seq
   assign res_close = cfg.mute & (mute_age >= 3'd5) & running & !waiting & (phase == 4'd14);
   assign reopen = unmute_pending & decide;
 
+  // Clear the datapath units at the start of slot U, and the update lane and the scanner at the
+  // start of slot max(U, M + 4), since these work on residual M - 1 until slot M + 3 however soon
+  // MUTE is cleared. mute_age therefore counts on past U.
   // cfg_apply is set in the cycle before a decision cycle, for the transfer pending then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= '0;
       unmute_clear <= 1'b0;
+      unmute_clear_res <= 1'b0;
       cfg_apply <= 1'b0;
       rx_ok <= '0;
       gate_dp_en <= 1'b1;
@@ -163,6 +169,7 @@ module pimc_seq
     end else begin
       phase <= phase_next;
       unmute_clear <= go & slot_mute & !mute;
+      unmute_clear_res <= go & !mute & ((mute_age == 3'd4) | (slot_mute & (mute_age == 3'd5)));
       cfg_apply <= next_decision & cfg_pending & !cfg_apply & !unmute_hold;
       for (int b = 0; b < 4; b++) begin
         rx_ok[b] <= rx_count[b] >= need;
@@ -264,7 +271,7 @@ module pimc_seq
       slot_zero <= zero_next;
       slot_mute <= mute;
       refill <= mute ? 7'd64 : refill - {6'd0, refill != 7'd0};
-      mute_age <= !mute ? 3'd0 : mute_age + {2'd0, mute_age != 3'd5};
+      mute_age <= (mute & !slot_mute) ? 3'd1 : mute_age + {2'd0, (mute_age != 3'd0) & (mute_age != 3'd5)};
       slot_ok <= 1'b1;
       prev_ok <= slot_ok;
       prev_en <= slot_en;
