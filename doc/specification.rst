@@ -382,9 +382,11 @@ muted:
 Samples before ``M`` finish normally. The MAC lanes close after ``est[M-1]``
 and the update lane and the scanner after the residual of ``M - 1``. The root
 clock gates then stop the kernel generator, the history, the gather, the MAC
-lanes, the scanner and the update lane. At unmute the gates open, the pipeline
-valids and the operand delay lines are cleared, and the estimate stays zero for
-64 slots while the history refills. Coefficients, scores and the active set are
+lanes, the scanner and the update lane. At unmute the gates open and the
+pipeline valids and the operand delay lines are cleared, those of the update
+lane and the scanner at slot ``max(U, M + 4)``, once they have processed the
+residual of ``M - 1``. The estimate stays zero for 64 slots while the history
+refills. ``U`` can be any index after ``M``. Coefficients, scores and the active set are
 kept. The selector is not gated, so a swap already decided still takes effect
 at its slot.
 
