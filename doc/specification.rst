@@ -32,8 +32,8 @@ the real and imaginary parts separately:
    ``v`` limited to the signed range ``[-2**(w-1), 2**(w-1) - 1]``.
 
 ``k8(v)``
-   ``sat(rne(v, 8), 8)``, the narrowing of a 16-bit kernel to 8 bits.
-   For example 0x00C0 becomes 1 and 0x7F80 becomes 127.
+   ``sat(rne(v, 4), 8)``, the narrowing of a 16-bit kernel to 8 bits.
+   For example 0x0018 becomes 2 and 0x07F8 becomes 127.
 
 Products of complex numbers are exact:
 ``(a * b).i = a.i*b.i - a.q*b.q`` and ``(a * b).q = a.i*b.q + a.q*b.i``.
@@ -63,7 +63,7 @@ Formats
      - Q3.13
    * - 8-bit kernel operand ``k8(K)``
      - 8
-     - Q3.5
+     - Q-1.9
    * - coefficient ``c``
      - 16
      - Q1.15
@@ -72,10 +72,10 @@ Formats
      - Q8.28
    * - scanner correlation accumulator ``A``
      - 36
-     - Q16.20
+     - Q12.24
    * - scanner kernel power accumulator ``P``
      - 26 (unsigned)
-     - Q16.10
+     - Q8.18
 
 Sample index
 ------------
@@ -107,6 +107,24 @@ For kernel 0 that is the cycle that decides slot ``n``, so the generator
 takes them from the holding registers and from the table that the decision
 puts in effect, which is the pending image's table when a transfer is
 applied in that cycle.
+
+Transmit level
+--------------
+
+The scanner and the update lane see the kernels through ``k8``, which keeps
+bits 4 to 11 of the Q3.13 kernel. This scale suits transmit signals with
+Gaussian-like statistics, such as an OFDM carrier, from -15 dBFS to -3 dBFS
+complex RMS, that is with each part from 0.126 to 0.50 of full scale RMS.
+Over that range the scanner finds, and the update lane cancels, PIM from
+blocks whose coefficients reach 0.37 of full scale. Two such blocks give
+about -49 dBFS of received PIM at -15 dBFS and about -15 dBFS at -3 dBFS.
+
+At the low end an 8-bit cross kernel has an RMS of about 2 LSB, and a block
+scores only a few units of ``S``. Below the range the scores fall toward
+zero, and the blocks are no longer found reliably. At the high end about a
+fifth of the 8-bit kernels saturate. The scanner still ranks the blocks and
+the coefficients still converge, because the clipping only limits the
+regressor, and the estimate uses the full 16-bit kernels.
 
 History
 -------
@@ -251,12 +269,12 @@ and in slot ``m + 3``::
    u     = sat(rne(r_b[m] * R, 20), 16)
    v_t   = sat(rne(g_t * conj(x_t), 5), 16)
    w_t   = v_t * u
-   d_t   = sat(rne(w_t, 14 + MU), 16)
+   d_t   = rne(w_t, 10 + MU)                        20 bits
    c_t   = sat(c_t + d_t, 16)
 
 The new coefficients are in effect from slot ``m + 4``. The step size is
 ``2**-MU``. The scale is that of normalized LMS with the gains folded into the
-normalizer, ``d = 2**-MU * g * conj(x) * r / (N / 32)``, with ``u`` and ``v``
+normalizer, ``d = 2**-MU * g * conj(x) * r / (N / 512)``, with ``u`` and ``v``
 narrowed to 16 bits so that one 16-bit complex multiplier serves each tap. An
 update is made only if residual ``m`` is live (see *Mute*), branch ``b`` is
 enabled at slots ``m`` and ``m + 3``, and adaptation is enabled at slot
@@ -299,10 +317,10 @@ At the end of a counted window, for each correlator and kernel::
 
    a = sat(rne(A, W + 4), 16)
    p = rne(P, W)                                    0 to 32768
-   S = 0 if p = 0, else min(65535, floor(|a|2 / (64 * p)))
+   S = 0 if p = 0, else min(65535, floor(|a|2 / (4 * p)))
 
 ``S`` is the power that the candidate alone would cancel, per sample, in units
-of ``2**-16`` of full scale. A window is counted when it runs from a residual
+of ``2**-20`` of full scale. A window is counted when it runs from a residual
 that starts a window to one that ends it (``(m + 1) mod 2**W = 0``) under one
 ``W``, every residual in it is live, and the scanner is enabled in every slot
 ``m + 3`` that processes one of them. A window that is not counted is
@@ -324,7 +342,7 @@ and restore. At the end of a counted window, with the coefficients as they
 stand after the last commit of the slot that processed the window's last
 residual::
 
-   E = min(65535, rne(q * p0[k], 7))
+   E = min(65535, rne(q * p0[k], 11))
 
 where ``p0[k]`` is the kernel power ``p`` of lane 0 for the block's kernel.
 

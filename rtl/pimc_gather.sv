@@ -281,14 +281,17 @@ module pimc_gather
 
   // round to nearest, ties to even, and saturate to 8 bits
   function automatic logic [7:0] k8(input logic [15:0] value);
-    logic [7:0] whole;
-    logic       up;
-    whole = value[15:8];
-    up = value[7] & (value[8] | (|value[6:0]));
-    if (up & (whole == 8'h7f)) begin
+    logic        up;
+    logic [12:0] rounded;
+    up = value[3] & (value[4] | (|value[2:0]));
+    rounded = {value[15], value[15:4]} + {12'd0, up};
+    if (!rounded[12] & (rounded[11:7] != 5'h00)) begin
       return 8'h7f;
     end
-    return whole + {7'd0, up};
+    if (rounded[12] & (rounded[11:7] != 5'h1f)) begin
+      return 8'h80;
+    end
+    return rounded[7:0];
   endfunction
 
 endmodule

@@ -426,7 +426,7 @@ module pimc_select
   logic [4:0]  issue_cand;
   logic        in_flight;
   logic        mag_ready;
-  logic [25:0] mag_scaled;
+  logic [29:0] mag_scaled;
   logic        mag_issue;
   logic [1:0]  job_field;
   logic [1:0]  job_energy;
@@ -478,7 +478,7 @@ module pimc_select
                | (blk_valid[lane_pair_sel] & (last_lag[lane_pair_sel] + 6'd1 == lane_lag_sel));
   end
 
-  // divider for S = floor(|a|2 / (64 p))
+  // divider for S = floor(|a|2 / (4 p))
   logic [15:0] div_rem;
   logic [15:0] div_num;
   logic [15:0] div_quot;
@@ -488,14 +488,14 @@ module pimc_select
 
   assign div_trial = {div_rem, div_num[15]} - {1'b0, div_p};
 
-  // E = min(65535, rne(q * p0, 7))
-  logic [24:0] energy_round;
+  // E = min(65535, rne(q * p0, 11))
+  logic [20:0] energy_round;
   logic [15:0] energy_value;
   logic [15:0] energy_pick;
 
-  assign energy_round = {1'b0, mac_result[30:7]}
-                      + {24'd0, mac_result[6] & ((|mac_result[5:0]) | mac_result[7])};
-  assign energy_value = (|energy_round[24:16]) ? 16'hffff : energy_round[15:0];
+  assign energy_round = {1'b0, mac_result[30:11]}
+                      + {20'd0, mac_result[10] & ((|mac_result[9:0]) | mac_result[11])};
+  assign energy_value = (|energy_round[20:16]) ? 16'hffff : energy_round[15:0];
   assign energy_pick = (energy[1] < energy[0]) ? energy[1] : energy[0];
 
   // merge the new S values into the old word
@@ -586,7 +586,7 @@ module pimc_select
   logic        div_short;
   logic [16:0] restore_low;
 
-  assign div_short = (power_sel == 16'd0) | ({6'd0, mag_scaled[25:16]} >= power_sel);
+  assign div_short = (power_sel == 16'd0) | ({2'd0, mag_scaled[29:16]} >= power_sel);
   assign restore_low = {1'b0, slot_n[15:0]} + ((17'd128 << phase[1:0]) - 17'd2);
 
   // clock gates of the job's data banks
@@ -640,7 +640,7 @@ module pimc_select
   end
 
   always_ff @(posedge bank_clk[BANK_MAG]) begin
-    mag_scaled <= mac_result[31:6];
+    mag_scaled <= mac_result[31:2];
   end
 
   // divide one quotient bit a cycle
@@ -648,7 +648,7 @@ module pimc_select
     if (job_state == J_NEXT) begin
       div_p <= power_sel;
       div_num <= mag_scaled[15:0];
-      div_rem <= {6'd0, mag_scaled[25:16]};
+      div_rem <= {2'd0, mag_scaled[29:16]};
       div_quot <= (power_sel == 16'd0) ? 16'd0 : 16'hffff;
     end else begin
       if (!div_trial[16]) begin

@@ -75,7 +75,7 @@ module pimc_update_tap
 
   // rounding stage, new values before their limit
   logic [20:0]        added [2];
-  logic [16:0]        fresh [2];
+  logic [20:0]        fresh [2];
 
   // squares and block sums
   logic [SQUARE_WIDTH-1:0] square_rows [SQUARE_ROWS];
@@ -115,9 +115,9 @@ module pimc_update_tap
         high_pick[b] <= slot_branch == 2'(b);
       end
       error_round <= phase == 4'd1;
-      shift <= (phase == 4'd1) ? 4'd6 : mu;
-      keep <= ~(15'h7fff << ((phase == 4'd1) ? 4'd6 : mu));
-      half <= 16'd1 << ((phase == 4'd0) ? 4'd6 : mu);
+      shift <= (phase == 4'd1) ? 4'd10 : mu;
+      keep <= ~(15'h7fff << ((phase == 4'd1) ? 4'd10 : mu));
+      half <= 16'd1 << ((phase == 4'd0) ? 4'd10 : mu);
       sum_first <= (phase == 4'd4) | (phase == 4'd5);
       sum_block <= phase[0];
     end
@@ -229,8 +229,8 @@ module pimc_update_tap
         rows[16 + j] = W'(booth_row(high_m, digit_r[j])) << (2*j + 16);
         rows[22][2*j + 16] = digit_r[j][2];
       end
-      rows[21] = rows[21] | (W'(half & 16'hfffd) << 13);
-      rows[23] = OFFSET | (W'(half[1]) << 14);
+      rows[21] = rows[21] | (W'(half & 16'hffd5) << 9);
+      rows[23] = OFFSET | (W'(half[1]) << 10) | (W'(half[3]) << 12) | (W'(half[5]) << 14);
     end
 
     pimc_update_csa #(
@@ -254,9 +254,9 @@ module pimc_update_tap
     product_c <= ~operand_c;
   end
 
-  // Round at 14 + MU bits, or at 20 for u, and add c. The rounded step of a tap never reaches its limit,
-  // because its largest size over every g, x and r is 31713, so only c + d is limited. u goes the same way
-  // with c = 0.
+  // Round at 10 + MU bits, or at 20 for u, and add c. The rounded step of a tap is at most 507404 in size
+  // over every g, x and r, so c + d fits the 21 bits of the adder and only the sum is limited. u goes the
+  // same way with c = 0.
   for (genvar part = 0; part < 2; part++) begin : g_round
     logic [20:0] c;
     logic        low_carry;
@@ -272,13 +272,13 @@ module pimc_update_tap
 
     assign c = 21'((part == 0) ? product_c.i : product_c.q);
 
-    // carry into bit 14 + shift, and whether the bits below it are zero, from the carry-save form
-    assign low_carry = below_carry(product_sum[part][28:0], product_carry[part][28:0], keep);
-    assign tie = below_zero(product_sum[part][28:0], product_carry[part][28:0], keep);
+    // carry into bit 10 + shift, and whether the bits below it are zero, from the carry-save form
+    assign low_carry = below_carry(product_sum[part][24:0], product_carry[part][24:0], keep);
+    assign tie = below_zero(product_sum[part][24:0], product_carry[part][24:0], keep);
 
-    // the 21 bits from 14 + shift up
-    assign high_sum = 21'(product_sum[part][W-1:14] >> shift);
-    assign high_carry = 21'(product_carry[part][W-1:14] >> shift);
+    // the 21 bits from 10 + shift up
+    assign high_sum = 21'(product_sum[part][W-1:10] >> shift);
+    assign high_carry = 21'(product_carry[part][W-1:10] >> shift);
 
     // Bit 0 of the rounded value is cleared on a tie. c goes in with the rest in carry-save form. Of the
     // carries out of bit 0, the early one takes the free low bit of the carry row and the late one, from the
@@ -313,7 +313,7 @@ module pimc_update_tap
   assign step.i = limit(step_raw.i, step_high[0], step_low[0]);
   assign step.q = limit(step_raw.q, step_high[1], step_low[1]);
 
-  // New values at phases 4 to 11. A new value stays within 17 bits before its limit.
+  // new values at phases 4 to 11
   pimc_icg u_coef_gate (
     .clk     (clk),
     .en      (!stall & (phase >= 4'd4) & (phase <= 4'd11)),
@@ -322,8 +322,8 @@ module pimc_update_tap
   );
 
   always_ff @(posedge coef_clk) begin
-    fresh[0] <= added[0][16:0];
-    fresh[1] <= added[1][16:0];
+    fresh[0] <= added[0];
+    fresh[1] <= added[1];
   end
 
   assign new_coef.i = sat16(fresh[0]);
@@ -465,8 +465,8 @@ module pimc_update_tap
     return {~signed_row[16], signed_row[15:0]};
   endfunction
 
-  // Offset row: minus 2**16 for each Booth row. The rounding offset, 2**19 for u or 2**(13 + MU), takes a
-  // free bit of the first flag row, except 2**14, which takes the clear bit 14 of the offset row.
+  // Offset row: minus 2**16 for each Booth row. The rounding offset, 2**19 for u or 2**(9 + MU), takes a
+  // free bit of the first flag row, except 2**10, 2**12 and 2**14, which take clear bits of the offset row.
   function automatic logic [W-1:0] offset();
     logic [W-1:0] total;
     total = '0;
@@ -488,14 +488,15 @@ module pimc_update_tap
       mask[(8 + j)*W + 2*j +: 17] = '1;
       mask[21*W + 2*j] = 1'b1;
       mask[22*W + 2*j] = 1'b1;
-      mask[21*W + 13 + 2*j] = 1'b1;
-      mask[21*W + 14 + 2*j] = 1'b1;
+    end
+    for (int k = 0; k < 16; k++) begin
+      mask[21*W + 9 + k] = 1'b1;
     end
     for (int j = 0; j < 5; j++) begin
       mask[(16 + j)*W + 2*j + 16 +: 17] = '1;
       mask[22*W + 2*j + 16] = 1'b1;
     end
-    constant = offset() | (W'(1) << 14);
+    constant = offset() | (W'(1) << 10) | (W'(1) << 12) | (W'(1) << 14);
     mask[23*W +: W] = constant;
     return mask;
   endfunction
@@ -527,15 +528,15 @@ module pimc_update_tap
     return mask;
   endfunction
 
-  // Carry into bit 14 + shift of a + b, by a tree over the generate and propagate pairs. low marks the bits
-  // from 14 to 28 that lie below that bit, and the bits above are made to propagate.
-  function automatic logic below_carry(input logic [28:0] a, input logic [28:0] b, input logic [14:0] low);
-    logic [28:0] mask;
+  // Carry into bit 10 + shift of a + b, by a tree over the generate and propagate pairs. low marks the bits
+  // from 10 to 24 that lie below that bit, and the bits above are made to propagate.
+  function automatic logic below_carry(input logic [24:0] a, input logic [24:0] b, input logic [14:0] low);
+    logic [24:0] mask;
     logic [31:0] generate_bits;
     logic [31:0] propagate_bits;
-    mask = {low, 14'h3fff};
-    generate_bits = {3'b000, a & b & mask};
-    propagate_bits = {3'b111, a | b | ~mask};
+    mask = {low, 10'h3ff};
+    generate_bits = {7'd0, a & b & mask};
+    propagate_bits = {7'h7f, a | b | ~mask};
     for (int span = 1; span < 32; span = span * 2) begin
       for (int i = 31; i >= span; i = i - 2*span) begin
         generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
@@ -545,12 +546,12 @@ module pimc_update_tap
     return generate_bits[31];
   endfunction
 
-  // whether a + b is zero in the bits below 14 + shift
-  function automatic logic below_zero(input logic [28:0] a, input logic [28:0] b, input logic [14:0] low);
-    logic [28:0] mask;
-    logic [28:0] match;
-    mask = {low, 14'h3fff};
-    for (int i = 0; i < 29; i++) begin
+  // whether a + b is zero in the bits below 10 + shift
+  function automatic logic below_zero(input logic [24:0] a, input logic [24:0] b, input logic [14:0] low);
+    logic [24:0] mask;
+    logic [24:0] match;
+    mask = {low, 10'h3ff};
+    for (int i = 0; i < 25; i++) begin
       match[i] = ((a[i] ^ b[i]) == ((i == 0) ? 1'b0 : (a[i-1] | b[i-1]))) | !mask[i];
     end
     return &match;
@@ -578,9 +579,9 @@ module pimc_update_tap
     return result;
   endfunction
 
-  function automatic logic signed [15:0] sat16(input logic [16:0] value);
-    if (value[16] != value[15]) begin
-      return value[16] ? -16'sh8000 : 16'sh7fff;
+  function automatic logic signed [15:0] sat16(input logic [20:0] value);
+    if (value[20:15] != {6{value[20]}}) begin
+      return value[20] ? -16'sh8000 : 16'sh7fff;
     end
     return value[15:0];
   endfunction

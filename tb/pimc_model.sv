@@ -144,7 +144,7 @@ package pimc_model_pkg;
     endfunction
 
     static function logic signed [7:0] k8(logic signed [15:0] v);
-      return 8'(sat(rne(longint'(v), 8), 8));
+      return 8'(sat(rne(longint'(v), 4), 8));
     endfunction
 
     static function void cmul(input longint ai, input longint aq,
@@ -189,9 +189,9 @@ package pimc_model_pkg;
       return sat(rne(g * x, 5), 16);
     endfunction
 
-    // one part of the coefficient step d
+    // one part of the coefficient step d, never beyond 20 bits
     static function longint coef_step(longint w, int mu);
-      return sat(rne(w, 14 + mu), 16);
+      return rne(w, 10 + mu);
     endfunction
 
     // new value of one tap
@@ -818,7 +818,7 @@ package pimc_model_pkg;
             if (p == 0) begin
               s = 0;
             end else begin
-              s = (ai * ai + aq * aq) / (64 * p);
+              s = (ai * ai + aq * aq) / (4 * p);
               if (s > 65535) begin
                 s = 65535;
               end
@@ -910,7 +910,7 @@ package pimc_model_pkg;
           end
 
           for (int s = 0; s < 2; s++) begin
-            energy[s] = rne(longint'(act_q[b][s]) * longint'(eow_p0[act_k[b][s]]), 7);
+            energy[s] = rne(longint'(act_q[b][s]) * longint'(eow_p0[act_k[b][s]]), 11);
             if (energy[s] > 65535) begin
               energy[s] = 65535;
             end
