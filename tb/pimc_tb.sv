@@ -15,6 +15,10 @@ module pimc_tb;
   // slot at which branch 3 swaps in a block j = 3 (the decision ends window 31)
   localparam int SWAP_ENERGY = 32 * 128 - 1 + 128 + 4;
 
+  // ends of the transmit range, RMS of each part as a fraction of full scale
+  localparam real LEVEL_LOW = 0.126;
+  localparam real LEVEL_HIGH = 0.50;
+
 
   import pimc_pkg::*;
   import pimc_model_pkg::*;
@@ -167,6 +171,10 @@ module pimc_tb;
   real noise_amplitude = 100.0;
   real directed_rx_amplitude = 20000.0;
   int directed_samples = 0;
+  bit gaussian = 1'b0;
+  int level_kernel [2] = '{0, 0};
+  real tx_rms = 0.0;
+  real noise_rms = 0.0;
 
   // source and sink behaviour
   typedef enum int {TX_ALWAYS, TX_LINE, TX_RANDOM} tx_mode_t;
@@ -196,26 +204,26 @@ module pimc_tb;
   bit started = 1'b0;
   bit pulse_armed = 1'b0;
   int pulse_branch = 0;
-  bit ports_closed = 1'b0;
+  int tx_hold_at = 32'h7FFF_FFFF;
 
   // epoch records
   logic [47:0] tx_data_i[$];
   logic [47:0] tx_data_q[$];
   cplx16_t rx_data[4][$];
-  int tx_taken[4];
-  int rx_taken[4];
-  bit tx_pending[4];
-  bit rx_pending[4];
-  longint tx_offer_cycle[4];
-  longint rx_offer_cycle[4];
+  int tx_taken[4] = '{default: 0};
+  int rx_taken[4] = '{default: 0};
+  bit tx_pending[4] = '{default: 1'b0};
+  bit rx_pending[4] = '{default: 1'b0};
+  longint tx_offer_cycle[4] = '{default: 0};
+  longint rx_offer_cycle[4] = '{default: 0};
   longint tx_time[$];
   cplx16_t rx_record[4][$];
   longint rx_time[4][$];
   cplx16_t cor_record[4][$];
-  bit cor_seen[4];
-  longint cor_first[4];
-  bit cor_waiting[4];
-  cplx16_t cor_held[4];
+  bit cor_seen[4] = '{default: 1'b0};
+  longint cor_first[4] = '{default: 0};
+  bit cor_waiting[4] = '{default: 1'b0};
+  cplx16_t cor_held[4] = '{default: '0};
 
   typedef struct {
     int unsigned index;
@@ -238,19 +246,19 @@ module pimc_tb;
   int max_latency = 0;
   longint max_tx_wait = 0;
   longint max_rx_wait = 0;
-  longint rx_wait_low [4];
-  longint rx_wait_high [4];
+  longint rx_wait_low [4] = '{default: 0};
+  longint rx_wait_high [4] = '{default: 0};
   int max_tx_lead = 0;
 
   // register shadow, as the register file holds it
-  logic [31:0] shadow_ctrl;
-  logic [31:0] shadow_step;
-  logic [31:0] shadow_gain;
-  logic [31:0] shadow_triple0;
-  logic [31:0] shadow_triple1;
-  logic [31:0] shadow_sram_addr;
-  logic [31:0] shadow_wdata0;
-  logic [31:0] shadow_wdata1;
+  logic [31:0] shadow_ctrl = CTRL_RESET;
+  logic [31:0] shadow_step = STEP_RESET;
+  logic [31:0] shadow_gain = GAIN_RESET;
+  logic [31:0] shadow_triple0 = TRIPLE0_RESET;
+  logic [31:0] shadow_triple1 = TRIPLE1_RESET;
+  logic [31:0] shadow_sram_addr = '0;
+  logic [31:0] shadow_wdata0 = '0;
+  logic [31:0] shadow_wdata1 = '0;
   logic [511:0] lists = '0;
 
   // ------------------------------------------------------------------
@@ -376,14 +384,44 @@ module pimc_tb;
     end
   endfunction
 
+  // complex Gaussian pair from two hashed uniforms (Box-Muller), unit RMS in each part
+  function automatic void gaussian_of(int kind, int branch, int n, output real value_i, output real value_q);
+    real radius;
+    real angle;
+    radius = $sqrt(-2.0 * $ln(1.0 - sample_unit(kind, branch, n)));
+    angle = 6.283185307 * sample_unit(kind + 1, branch, n);
+    value_i = radius * $cos(angle);
+    value_q = radius * $sin(angle);
+  endfunction
+
+  function automatic int saturate12(real value);
+    int rounded;
+    rounded = int'(value);
+    if (rounded > 2047) begin
+      return 2047;
+    end
+    if (rounded < -2048) begin
+      return -2048;
+    end
+    return rounded;
+  endfunction
+
   function automatic void make_tx(int n);
     logic [47:0] value_i;
     logic [47:0] value_q;
+    real part_i;
+    real part_q;
     int m;
     while (tx_data_i.size() <= n) begin
       m = tx_data_i.size();
       if (m < directed_samples) begin
         directed_tx(m, value_i, value_q);
+      end else if (gaussian) begin
+        for (int branch = 0; branch < 4; branch++) begin
+          gaussian_of(0, branch, m, part_i, part_q);
+          value_i[12 * branch +: 12] = 12'(saturate12(part_i * tx_rms));
+          value_q[12 * branch +: 12] = 12'(saturate12(part_q * tx_rms));
+        end
       end else begin
         for (int branch = 0; branch < 4; branch++) begin
           value_i[12 * branch +: 12] = 12'(int'((2.0 * sample_unit(0, branch, m) - 1.0) * tx_amplitude));
@@ -429,8 +467,14 @@ module pimc_tb;
     while (rx_data[branch].size() <= n) begin
       m = rx_data[branch].size();
       noise = (m < directed_samples) ? directed_rx_amplitude : noise_amplitude;
-      value_i = (2.0 * sample_unit(2, branch, m) - 1.0) * noise;
-      value_q = (2.0 * sample_unit(3, branch, m) - 1.0) * noise;
+      if (gaussian) begin
+        gaussian_of(2, branch, m, value_i, value_q);
+        value_i *= noise_rms;
+        value_q *= noise_rms;
+      end else begin
+        value_i = (2.0 * sample_unit(2, branch, m) - 1.0) * noise;
+        value_q = (2.0 * sample_unit(3, branch, m) - 1.0) * noise;
+      end
       foreach (paths[p]) begin
         if (m >= paths[p].lag) begin
           kernel_of(m - paths[p].lag, paths[p], kernel_i, kernel_q);
@@ -539,7 +583,6 @@ module pimc_tb;
       reset_request = 0;
       reset_fall = cycle;
       sources_held = 1'b1;
-      ports_closed = 1'b0;
     end else if (!rst_n) begin
       reset_left--;
       if (reset_left <= 0) begin
@@ -567,7 +610,7 @@ module pimc_tb;
         offer = 1'b0;
       end else if (tx_pending[b]) begin
         offer = 1'b1;
-      end else if (n >= sample_limit) begin
+      end else if (n >= sample_limit || n >= tx_hold_at) begin
         offer = 1'b0;
       end else begin
         case (tx_mode)
@@ -631,14 +674,12 @@ module pimc_tb;
       end
     end
 
-    // ports stay closed from a few cycles into a core reset until the clear has ended, and once
-    // closed they do not open again before that, however short the reset
+    // ports are closed from the edge that samples rst_n low until the clear has ended, so no
+    // transfer is taken at the next edge
     if (cycle > reset_fall && (!rst_n || cycle < reset_rise + CLEAR_CYCLES)) begin
-      if (tx_ready === 4'h0 && rx_ready === 4'h0 && cor_valid === 4'h0) begin
-        ports_closed = 1'b1;
-      end else if (ports_closed || cycle >= reset_fall + RESET_SETTLE) begin
-        fail($sformatf("ports open during reset or clear: tx_ready %b rx_ready %b cor_valid %b",
-                       tx_ready, rx_ready, cor_valid));
+      if (tx_ready !== 4'h0 || rx_ready !== 4'h0 || cor_valid !== 4'h0) begin
+        fail($sformatf("ports open %0d cycles after the edge that sampled rst_n low: tx_ready %b rx_ready %b cor_valid %b",
+                       cycle - reset_fall - 1, tx_ready, rx_ready, cor_valid));
       end
     end
 
@@ -738,7 +779,6 @@ module pimc_tb;
     reset_left = 1;
     reset_fall = cycle;
     sources_held = 1'b1;
-    ports_closed = 1'b0;
   endfunction
 
   // ------------------------------------------------------------------
@@ -748,19 +788,19 @@ module pimc_tb;
   typedef enum int {AHB_IDLE, AHB_ADDRESS, AHB_DATA} ahb_state_t;
 
   ahb_state_t ahb_state = AHB_IDLE;
-  bit request_write;
-  logic [11:0] request_address;
-  logic [31:0] request_data;
-  logic [2:0] request_size;
-  logic [1:0] request_trans;
+  bit request_write = 1'b0;
+  logic [11:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  logic [2:0] request_size = 3'd2;
+  logic [1:0] request_trans = 2'b00;
   int requests_posted = 0;
   int requests_done = 0;
-  logic [31:0] result_data;
-  bit result_error;
-  int result_waits;
-  bit first_error;
-  bit data_start;
-  int ahb_guard;
+  logic [31:0] result_data = '0;
+  bit result_error = 1'b0;
+  int result_waits = 0;
+  bit first_error = 1'b0;
+  bit data_start = 1'b0;
+  int ahb_guard = 0;
   int hreset_request = 0;
   int hreset_left = 0;
   bit hreadyout_watch = 1'b0;
@@ -1286,16 +1326,30 @@ module pimc_tb;
     // ------------------------------------------------------------------
     // resets
 
-    task automatic bring_up();
+    task automatic bring_up(input bit one_edge = 1'b0);
       logic [31:0] value;
       logic [31:0] status;
       start_epoch();
       shadow_reset();
 
-      // rst_n starts high for a few cycles, so that the root gates see it fall
-      hreset_request = 6;
-      repeat (3) @(negedge clk);
-      reset_request = 40;
+      // Power up with rst_n low for the first clk edge alone, and hresetn low for five hclk
+      // cycles and released after rst_n. This must be called at time 0. The sources offer
+      // sample 0 from the first cycle, so that a port left open after that edge takes it.
+      if (one_edge) begin
+        rst_n = 1'b0;
+        reset_left = 1;
+        reset_fall = 0;
+        started = 1'b1;
+        sources_held = 1'b0;
+        hreset_request = 4;
+        note("rst_n low for the first clk edge only");
+      end else begin
+
+        // rst_n starts high for a few cycles, so that the root gates see it fall
+        hreset_request = 6;
+        repeat (3) @(negedge clk);
+        reset_request = 40;
+      end
 
       // first transfer right after hresetn
       reg_read(ADDR_ID, value);
@@ -1330,6 +1384,31 @@ module pimc_tb;
       end
     endtask
 
+    // close the epoch at the edge that samples rst_n low, so that every source offers its
+    // sample 0 in the first cycle after that edge
+    task automatic restart_sources();
+      wait (rst_n == 1'b0);
+      @(posedge clk);
+      finalize_epoch(1'b0);
+      start_epoch();
+      sources_held = 1'b0;
+    endtask
+
+    // let every source finish its offer, then keep them idle, so that the holding registers are empty
+    task automatic quiet_sources(input int cycles);
+      longint limit;
+      sample_limit = tx_high() + 1;
+      limit = cycle + 2000;
+      while (slots_now() < sample_limit || rx_pending[0] || rx_pending[1] || rx_pending[2] || rx_pending[3]) begin
+        @(negedge clk);
+        if (cycle > limit) begin
+          keep_going = 1'b0;
+          fail("sources did not go idle");
+        end
+      end
+      repeat (cycles) @(negedge clk);
+    endtask
+
     // rst_n alone in mid-traffic; first_access 0 reads STATUS, 1 writes COMMIT in the first hclk cycle after it
     task automatic core_reset(input int length, input int first_access);
       logic [31:0] status;
@@ -1338,11 +1417,7 @@ module pimc_tb;
       logic [31:0] unused;
       note($sformatf("rst_n low for %0d cycles at slot %0d", length, slots_now()));
       reset_request = length;
-      wait (rst_n == 1'b0);
-      wait (cycle >= reset_fall + RESET_SETTLE);
-      finalize_epoch(1'b0);
-      start_epoch();
-      sources_held = 1'b0;
+      restart_sources();
       wait (rst_n == 1'b1);
       if (first_access == 0) begin
         read_status(status);
@@ -1388,14 +1463,27 @@ module pimc_tb;
                      slots_now()));
       pulse_branch = branch;
       pulse_armed = 1'b1;
-      wait (rst_n == 1'b0);
-      wait (cycle >= reset_fall + RESET_SETTLE);
-      finalize_epoch(1'b0);
-      start_epoch();
-      sources_held = 1'b0;
+      restart_sources();
       wait_unavailable();
       wait_ready();
       await_resend(shadow_image(1'b0, 1'b0), "after a one-cycle rst_n");
+      clear_lists_lost();
+      if (lists != '0) begin
+        load_lists(lists);
+        note("eligibility lists loaded again");
+      end
+    endtask
+
+    // rst_n alone after the sources have gone idle, with every source offering sample 0 in the
+    // first cycle after the edge that samples it
+    task automatic quiet_reset(input int length);
+      quiet_sources(40);
+      note($sformatf("rst_n low for %0d cycles at slot %0d, sources idle for 40 cycles before", length, slots_now()));
+      reset_request = length;
+      restart_sources();
+      wait_unavailable();
+      wait_ready();
+      await_resend(shadow_image(1'b0, 1'b0), "after rst_n with idle sources");
       clear_lists_lost();
       if (lists != '0) begin
         load_lists(lists);
@@ -1571,8 +1659,14 @@ module pimc_tb;
     task automatic test_resets();
       int unsigned index;
       scene_two_paths(0.5, 0.25);
-      bring_up();
+      bring_up(1'b1);
       load_lists(all_eligible());
+      run_until(600);
+
+      // rst_n alone with idle sources, one edge and longer
+      quiet_reset(1);
+      run_until(300);
+      quiet_reset(random_range(CONTROL, 2, 40));
       run_until(600);
 
       // rst_n alone, read first
@@ -1652,6 +1746,7 @@ module pimc_tb;
         commit("unmute", unmute_index[cycle_number]);
         run_slots(gap[cycle_number]);
       end
+      short_mutes();
       run_slots(300);
       for (int m = 0; m < 4; m++) begin
         watch_list.push_back(mute_index[m]);
@@ -1699,6 +1794,46 @@ module pimc_tb;
       end
       if (nonzero == 0) begin
         fail("every coefficient is zero, so the mute check proves nothing");
+      end
+    endtask
+
+    // hold transmit sample target back and wait until the sequencer waits for it
+    task automatic hold_transmit(input int target);
+      longint limit;
+      tx_hold_at = target;
+      limit = cycle + 4000;
+      while (slots_now() < target) begin
+        @(negedge clk);
+        if (cycle > limit) begin
+          keep_going = 1'b0;
+          fail($sformatf("transmit did not reach sample %0d", target));
+        end
+      end
+      repeat (3 * SLOT_CYCLES) @(negedge clk);
+    endtask
+
+    // MUTE set at M and cleared at U = M + 1, M + 2 and M + 3, each while the sequencer waits,
+    // so that the indices are exact
+    task automatic short_mutes();
+      int unsigned mute_index;
+      int unsigned unmute_index;
+      int target;
+      for (int length = 1; length <= 3; length++) begin
+        target = slots_now() + random_range(CONTROL, 2, 8);
+        hold_transmit(target);
+        reg_write(ADDR_CTRL, shadow_ctrl | 32'h10);
+        commit("mute while the sequencer waits", mute_index);
+        if (mute_index != target) begin
+          fail($sformatf("MUTE took effect at %0d while the sequencer waited at %0d", mute_index, target));
+        end
+        hold_transmit(target + length);
+        reg_write(ADDR_CTRL, shadow_ctrl & ~32'h10);
+        commit($sformatf("unmute %0d slots after the mute", length), unmute_index);
+        if (unmute_index != target + length) begin
+          fail($sformatf("unmute took effect at %0d while the sequencer waited at %0d", unmute_index, target + length));
+        end
+        tx_hold_at = 32'h7FFF_FFFF;
+        run_slots(random_range(CONTROL, 100, 200));
       end
     endtask
 
@@ -1791,6 +1926,81 @@ module pimc_tb;
       commit("all branches enabled", index);
       run_slots(200);
       drain_and_check();
+      read_reset_sweep();
+    endtask
+
+    // An indirect read of park SRAM 1 word 78, cut by rst_n low for three clk edges from delay clk
+    // cycles into the data phase of its SRAM_CMD. The streams are stopped, so the sequencer
+    // waits and applies the image at once. The read must end with ERROR, or with OKAY and the
+    // word written just before it.
+    task automatic read_reset_trial(input int delay, output bit refused);
+      logic [63:0] word;
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [31:0] status;
+      logic [31:0] unused;
+      bit error;
+      int waits;
+
+      // write the word
+      word = {next_random(CONTROL), next_random(CONTROL)};
+      reg_write(ADDR_SRAM_ADDR, 32'(256 + 78));
+      reg_write(ADDR_SRAM_WDATA0, word[31:0]);
+      reg_write(ADDR_SRAM_WDATA1, word[63:32]);
+      reg_write(ADDR_SRAM_CMD, 32'h0000_0001);
+
+      // read it back with the reset in flight
+      reg_write(ADDR_SRAM_ADDR, 32'(256 + 78));
+      random_delay(0, 3);
+      fork
+        ahb_transfer(1'b1, ADDR_SRAM_CMD, 32'h0000_0000, 3'd2, 2'b10, unused, error, waits);
+        begin
+          wait (ahb_state == AHB_DATA);
+          repeat (delay) @(negedge clk);
+          reset_request = 3;
+        end
+      join
+      refused = error;
+      if (!error) begin
+        reg_read(ADDR_SRAM_RDATA0, low);
+        reg_read(ADDR_SRAM_RDATA1, high);
+        if ({high, low} !== word) begin
+          fail($sformatf("read cut by rst_n %0d clk cycles into its data phase ended OKAY with %h, %h was written",
+                         delay, {high, low}, word));
+        end
+      end
+
+      // the core comes back with its SRAMs cleared and takes the image again
+      wait (reset_request == 0);
+      wait (rst_n == 1'b1);
+      start_epoch();
+      wait_unavailable();
+      wait_ready();
+      read_status(status);
+      while (status[STATUS_BUSY] !== 1'b0) begin
+        read_status(status);
+      end
+    endtask
+
+    task automatic read_reset_sweep();
+      bit refused;
+      int errors_seen;
+      int okay_seen;
+      errors_seen = 0;
+      okay_seen = 0;
+      note("indirect reads cut by a three-cycle rst_n, 0 to 40 clk cycles into the data phase");
+      for (int delay = 0; delay <= 40; delay++) begin
+        read_reset_trial(delay, refused);
+        if (refused) begin
+          errors_seen++;
+        end else begin
+          okay_seen++;
+        end
+      end
+      note($sformatf("%0d reads ended with ERROR and %0d with OKAY", errors_seen, okay_seen));
+      if (errors_seen == 0 || okay_seen == 0) begin
+        fail("the resets did not fall on both sides of the acknowledge");
+      end
     endtask
 
     task automatic test_swaps();
@@ -1905,6 +2115,115 @@ module pimc_tb;
       if (found != 4) begin
         fail("block (6,2) is not active in every branch");
       end
+
+      // cancellation at both ends of the transmit range
+      tx_mode = TX_ALWAYS;
+      level_trial(LEVEL_LOW);
+      level_trial(LEVEL_HIGH);
+    endtask
+
+    // Every branch takes PIM from one block j = 1 and one block j = 2 of two random kernels, four
+    // taps each, with coefficients of 0.1 to 0.37 of full scale. The initial active set (j = 0)
+    // holds none of it, so the scanner must find both blocks. The lags 4 to 11 are decided by the
+    // windows of steps 14, 15, 22 and 23; lag 0 is avoided because its first window runs under
+    // the reset value of WIN and is not counted.
+    function automatic void scene_levels();
+      int triples [8][3] = '{'{0, 1, 2}, '{1, 2, 3}, '{2, 3, 0}, '{3, 0, 1}, '{0, 0, 1}, '{1, 1, 2}, '{2, 2, 3}, '{3, 3, 0}};
+      path_t path;
+      real magnitude;
+      real angle;
+      paths.delete();
+      level_kernel[0] = random_range(DATA, 0, 7);
+      level_kernel[1] = (level_kernel[0] + random_range(DATA, 1, 7)) % 8;
+      for (int block = 0; block < 2; block++) begin
+        for (int tap = 0; tap < 4; tap++) begin
+          path = make_path(triples[level_kernel[block]][0], triples[level_kernel[block]][1], triples[level_kernel[block]][2],
+                           4 * (block + 1) + tap, 0.0);
+          for (int b = 0; b < 4; b++) begin
+            magnitude = 0.1 + 0.27 * random_unit(DATA);
+            angle = 6.283185307 * random_unit(DATA);
+            path.gain_i[b] = magnitude * $cos(angle);
+            path.gain_q[b] = magnitude * $sin(angle);
+          end
+          paths.push_back(path);
+        end
+      end
+      note($sformatf("PIM in blocks (%0d,1) and (%0d,2) of every branch", level_kernel[0], level_kernel[1]));
+    endfunction
+
+    // power of the generated receive noise over samples first to last - 1 of branch b
+    function automatic real noise_power(int b, int first, int last);
+      real sum;
+      real value_i;
+      real value_q;
+      sum = 0.0;
+      for (int n = first; n < last; n++) begin
+        gaussian_of(2, b, n, value_i, value_q);
+        sum += (value_i * value_i + value_q * value_q) * noise_rms * noise_rms;
+      end
+      return sum / real'(last - first);
+    endfunction
+
+    // Cancellation with complex Gaussian transmit at level (RMS of each part, as a fraction of
+    // full scale). The noise is taken off both powers, because at the low end of the range the
+    // received PIM is only a few times the noise. The limit of a tenth of the received PIM leaves
+    // a decade on each side: PIM left uncancelled gives 1, and two thousand samples after the
+    // second block comes in the residual is below a hundredth.
+    task automatic level_trial(input real level);
+      localparam int MEASURE_FIRST = 5120;
+      localparam int MEASURE_LAST = 5632;
+      int unsigned index;
+      real received;
+      real residual;
+      real noise;
+      real ratio;
+      int found;
+
+      // restart the core on the new scene
+      sources_held = 1'b1;
+      start_epoch();
+      scene_levels();
+      gaussian = 1'b1;
+      tx_rms = level * 2048.0;
+      noise_rms = 2.0;
+      note($sformatf("complex Gaussian transmit at %0.3f of full scale in each part (%0.1f dBFS)", level,
+                     20.0 * $log10(level * 1.41421356)));
+      lists = all_eligible();
+      watchdog_cycles = cycle + 120000;
+      core_reset(random_range(CONTROL, 6, 20), 0);
+
+      // 128-sample windows, G0 1024, DELTA 0, MU 2, HYST 1
+      reg_write(ADDR_STEP, 32'h0000_0102);
+      reg_write(ADDR_GAIN, 32'h0000_0400);
+      commit("scan and update settings", index);
+      run_until(MEASURE_LAST + 1);
+      drain_and_check();
+
+      // both blocks active in every branch
+      for (int b = 0; b < 4; b++) begin
+        found = 0;
+        for (int s = 0; s < 2; s++) begin
+          for (int block = 0; block < 2; block++) begin
+            if (model.active_j_at(MEASURE_FIRST, b, s) == block + 1 &&
+                model.active_k_at(MEASURE_FIRST, b, s) == level_kernel[block]) begin
+              found++;
+            end
+          end
+        end
+        received = mean_power(b, MEASURE_FIRST, MEASURE_LAST, 1'b0);
+        residual = mean_power(b, MEASURE_FIRST, MEASURE_LAST, 1'b1);
+        noise = noise_power(b, MEASURE_FIRST, MEASURE_LAST);
+        ratio = (residual - noise) / (received - noise);
+        note($sformatf("branch %0d: received %0.0f, residual %0.0f, noise %0.1f, residual PIM %0.4f of the received PIM, %0d of 2 blocks active",
+                       b, received, residual, noise, ratio, found));
+        if (found != 2) begin
+          fail($sformatf("branch %0d at %0.3f of full scale: the PIM blocks are not both active", b, level));
+        end
+        if (ratio > 0.1) begin
+          fail($sformatf("branch %0d at %0.3f of full scale: residual PIM %0.3f of the received PIM", b, level, ratio));
+        end
+      end
+      gaussian = 1'b0;
     endtask
 
     task automatic test_swaps_rescan();
@@ -2402,8 +2721,78 @@ module pimc_tb;
       if (tally[0] == 0 || tally[1] == 0) begin
         fail("the pulses did not fall on both sides of the apply");
       end
+
+      // COMMIT and SRAM_CMD in the first five hclk cycles after a pulse with nothing in flight
+      note("COMMIT and SRAM_CMD in the first five hclk cycles after hresetn pulses of 1 to 3 hclk cycles");
+      for (int length = 1; length <= 3; length++) begin
+        for (int gap = 0; gap < 5; gap++) begin
+          for (int sram = 0; sram < 2; sram++) begin
+            run_slots(random_range(CONTROL, 2, 6));
+            command_after_hreset(length, gap, sram == 1);
+          end
+        end
+      end
       run_slots(100);
       drain_and_check();
+    endtask
+
+    // A COMMIT (or an SRAM_CMD read) whose address phase is gap hclk cycles after the first cycle
+    // with hresetn high again. The image of reset values goes first and the command after it,
+    // so CFG_COUNT has risen by two when the command completes.
+    task automatic command_after_hreset(input int length, input int gap, input bit sram);
+      cfg_image_t image;
+      logic [31:0] status;
+      logic [31:0] count;
+      logic [31:0] value;
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [31:0] unused;
+      int count_before;
+      bit error;
+      int waits;
+      string what;
+      what = sram ? "SRAM_CMD" : "COMMIT";
+      what = $sformatf("%s in hclk cycle %0d after hresetn low for %0d cycles", what, gap + 1, length);
+
+      // nothing in flight
+      read_status(status);
+      while (status[STATUS_BUSY] !== 1'b0) begin
+        read_status(status);
+      end
+      reg_read(ADDR_CFG_COUNT, count);
+      count_before = int'(count[15:0]);
+      shadow_reset();
+      image = shadow_image(sram, 1'b0);
+
+      // the pulse, then the command
+      hreset_request = length;
+      wait (hresetn == 1'b0);
+      if (gap > 0) begin
+        wait (hresetn == 1'b1);
+        repeat (gap) @(posedge hclk);
+      end
+      ahb_transfer(1'b1, sram ? ADDR_SRAM_CMD : ADDR_COMMIT, 32'h0000_0000, 3'd2, 2'b10, unused, error, waits);
+      if (error) begin
+        fail($sformatf("%s ended with ERROR", what));
+      end
+      reg_read(ADDR_CFG_COUNT, count);
+      reg_read(ADDR_CFG_INDEX, value);
+      note($sformatf("%s: CFG_COUNT %0d, %0d before, index %0d", what, count[15:0], count_before, value));
+      if (int'(count[15:0]) != count_before + 2) begin
+        fail($sformatf("%s: CFG_COUNT reads %0d, %0d before the pulse, so the reset image and the command were not two transfers",
+                       what, count[15:0], count_before));
+      end
+      if (sram) begin
+        reg_read(ADDR_SRAM_RDATA0, low);
+        reg_read(ADDR_SRAM_RDATA1, high);
+        sram_reads.push_back('{number: sram_reads.size(), data: {high, low}, what: "park word read after hresetn"});
+      end
+
+      // The configuration before the pulse is the reset image, so the index at which that image
+      // took effect does not change the samples.
+      transfers.push_back('{index: value, image: shadow_image(1'b0, 1'b0)});
+      transfers.push_back('{index: value, image: image});
+      transfer_count = int'(count[15:0]);
     endtask
 
     task automatic run_test();
