@@ -355,15 +355,16 @@ module pimc_tb;
   endfunction
 
   // directed samples for the 8-bit narrowing, x0 to x3 on the real axis: kernel 0 of the
-  // default table comes out at 0x00C0, 0x0080, 0x0180 and their negatives (rounding ties),
-  // then at -8192 and about -16384. A 12-bit sample cannot make a kernel beyond 0x4000.
+  // default table comes out at 0x000C, 0x0008, 0x0018 and their negatives (0x0008 and 0x0018
+  // are rounding ties), then at -8192 and about -16384, where the narrowing saturates. A 12-bit
+  // sample cannot make a kernel beyond 0x4000.
   function automatic void directed_tx(int n, output logic [47:0] value_i, output logic [47:0] value_q);
     int pattern [8][4] = '{
-      '{1536, 1024, 128, 1536},
-      '{1024, 1024, 128, 1024},
-      '{1024, 1024, 384, 1024},
-      '{1536, 1024, -128, 1536},
-      '{1024, 1024, -384, 1024},
+      '{1536, 1024, 8, 1536},
+      '{1024, 1024, 8, 1024},
+      '{1024, 1024, 24, 1024},
+      '{1536, 1024, -8, 1536},
+      '{1024, 1024, -24, 1024},
       '{-2048, -2048, -2048, -2048},
       '{-2048, -2048, -2048, 2047},
       '{2047, 2047, 2047, -2048}
@@ -1561,8 +1562,8 @@ module pimc_tb;
     endfunction
 
     function automatic void check_k8();
-      logic signed [15:0] inputs [10] = '{16'h00C0, 16'h7F80, 16'h0080, 16'h0180, 16'hFF40, 16'hFF80,
-                                          16'hFE80, 16'h8000, 16'h7FFF, 16'hC000};
+      logic signed [15:0] inputs [10] = '{16'h000C, 16'h07F8, 16'h0008, 16'h0018, 16'hFFF4, 16'hFFF8,
+                                          16'hFFE8, 16'h8000, 16'h7FFF, 16'hFC00};
       logic signed [7:0] outputs [10] = '{8'sd1, 8'sd127, 8'sd0, 8'sd2, -8'sd1, 8'sd0, -8'sd2, -8'sd128, 8'sd127, -8'sd64};
       logic signed [7:0] results [10];
       for (int v = 0; v < 10; v++) begin
@@ -2418,6 +2419,15 @@ module pimc_tb;
       check_pass_through(2, disable_two, enable_two, "disabled branch 2");
     endtask
 
+    // a coefficient within 256 LSB of its warm start in both parts
+    function automatic bit near_warm_start(logic [31:0] coef, logic [31:0] start);
+      int diff_i;
+      int diff_q;
+      diff_i = int'($signed(coef[15:0])) - int'($signed(start[15:0]));
+      diff_q = int'($signed(coef[31:16])) - int'($signed(start[31:16]));
+      return diff_i >= -256 && diff_i <= 256 && diff_q >= -256 && diff_q <= 256;
+    endfunction
+
     task automatic test_linerate();
       longint span;
       int stalls;
@@ -2494,8 +2504,8 @@ module pimc_tb;
         fail("samples waited at line rate");
       end
 
-      // Turn adaptation on again with MU at 15, where every step rounds to zero, so that the
-      // update lane recomputes q of (4,0) and (6,2) from their warm starts. The tap at -9500
+      // Turn adaptation on again with MU at 15, the smallest step (a few LSB here), so that the
+      // update lane recomputes q of (4,0) and (6,2) from about their warm starts. The tap at -9500
       // sets the carries in the upper columns of the squarer. Block (7,3) must then replace
       // (4,0), the block with the lower E.
       run_until(SWAP_LAST + 100);
@@ -2532,7 +2542,7 @@ module pimc_tb;
       kept = 0;
       for (int s = 0; s < 2; s++) begin
         if (model.active_k_at(SWAP_ENERGY, 3, s) == 6 && model.active_j_at(SWAP_ENERGY, 3, s) == 2 &&
-            model.coef_at(SWAP_ENERGY, 3, s, 1) == 32'h0000_3C28) begin
+            near_warm_start(model.coef_at(SWAP_ENERGY, 3, s, 1), 32'h0000_3C28)) begin
           kept++;
         end
         if (model.active_k_at(SWAP_ENERGY, 3, s) == 7 && model.active_j_at(SWAP_ENERGY, 3, s) == 3) begin
