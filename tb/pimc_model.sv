@@ -928,8 +928,8 @@ package pimc_model_pkg;
       end
     endfunction
 
-    // The lags of a block come in consecutive steps of its branch pair, and each
-    // step is opened by one window, so every one of those windows must have counted.
+    // The lags of a block come in consecutive steps of its branch pair, and the last window
+    // on each of those steps must have counted in this scan.
     function bit block_counted(int jb, int pair);
       int step;
       for (int i = 0; i < 3; i++) begin
@@ -991,6 +991,12 @@ package pimc_model_pkg;
       // adapt branch m mod 4
       if (!zero_recent[3'(m)] && used[b] && cfg.adapt) begin
         update(b, m, r[b]);
+      end
+
+      // A window that starts muted keeps the step of the window before it and is discarded,
+      // so the count of a step is dropped at every window start and set again only if it counts.
+      if (scan_first[ring]) begin
+        counted_serial[scan_at[ring]] = -1000;
       end
 
       // require SCAN in every slot that processes the window

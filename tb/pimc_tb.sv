@@ -1700,6 +1700,44 @@ module pimc_tb;
       if (nonzero == 0) begin
         fail("every coefficient is zero, so the mute check proves nothing");
       end
+
+      // Mute from the first index of window 2. That window keeps step 1 (lag 0 of branches 2
+      // and 3) and is discarded, so block j = 0 of those branches is not decided in window 8.
+      begin
+        int unsigned index;
+        int unsigned muted;
+        int unsigned unmuted;
+        scene_two_paths(0.5, 0.25);
+
+        // Hold the sources until the reset has started, because after a drain the core is ready
+        // for a sample and would take sample 0 before the reset clears it.
+        sources_held = 1'b1;
+        bring_up();
+        load_lists(all_eligible());
+        reg_write(ADDR_STEP, 32'h0000_0204);
+        commit("128-sample windows", index);
+
+        // stop the sources at window 2, so that the mute takes effect at its first index
+        sample_limit = 2 * 128;
+        run_until(2 * 128);
+        repeat (200) @(negedge clk);
+        reg_write(ADDR_CTRL, shadow_ctrl | 32'h10);
+        commit("mute at a window start", muted);
+        sample_limit = 32'h7FFF_FFFF;
+        if (muted != 2 * 128) begin
+          fail($sformatf("the mute took effect at %0d, not at the start of window 2", muted));
+        end
+        run_slots(20);
+        reg_write(ADDR_CTRL, shadow_ctrl & ~32'h10);
+        commit("unmute", unmuted);
+
+        // run past the slot where a swap decided in window 8 would take effect
+        run_until(SWAP_FIRST + 128 + 64);
+        drain_and_check();
+        if (model.swaps() != 0) begin
+          fail($sformatf("%0d swaps, although lag 0 was last scanned by a discarded window", model.swaps()));
+        end
+      end
     endtask
 
     task automatic test_config();
