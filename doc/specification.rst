@@ -451,10 +451,8 @@ Both resets are synchronous to their own clocks and active low.
    at 0, and the nine SRAMs are cleared: the 64 history words in parallel
    within the 256 park and score words. ``tx_ready``, ``rx_ready`` and
    ``cor_valid`` are low from the cycle after the ``clk`` edge that samples
-   ``rst_n`` low until the clear has ended. A transmit or receive sample
-   whose transfer falls on that edge is discarded. At power-on, when the
-   first edge may not reach the core, they are low from the cycle after the
-   second edge at the latest. A level that says the core is unavailable crosses into
+   ``rst_n`` low until the clear has ended, at power-on too. A transmit or
+   receive sample whose transfer falls on that edge is discarded. A level that says the core is unavailable crosses into
    ``hclk``. While it is high an indirect SRAM access ends with an ERROR
    response, a ``COMMIT`` completes at once, and an acknowledge is not
    believed. Only the status that the core returns with an acknowledge is
@@ -517,14 +515,12 @@ reset makes no acknowledge. While the core is unavailable the register file
 returns its request toggle to 0, so the acknowledge follows it to 0. This also
 aligns the two toggles at power-on, so ``rst_n`` must be asserted at power-on.
 
-The core reset lasts one ``clk`` edge longer than ``rst_n``. A register on
-the ungated trunk samples ``rst_n``, and the core is in reset while either
-``rst_n`` or that register is low. At power-on the always-on root gate passes
-no edge until its enable register has been clocked once, and every root gate
-passes the second edge, which the core reset still covers. The root gate
-enables open during the core reset from registers, so ``rst_n`` reaches no
-gate enable in the same cycle. One cycle of ``rst_n`` resets every core
-register that has a reset value.
+The always-on root gate is open while ``rst_n`` is low, so the first edge
+at power-on reaches the core whatever its gate powered up as. After that edge
+its enable register holds it open, so ``rst_n`` never changes that enable
+in operation, and its path to the enable is not timed. The other root gates
+open during the core reset from registers. One cycle of ``rst_n`` resets
+every core register that has a reset value.
 
 Clocks and modes
 ----------------

@@ -49,18 +49,16 @@ module pimc
   logic clk_res;
   logic gate_dp_en;
   logic gate_res_en;
-  logic rst_stretch_n;
 
   pimc_clkroot u_clkroot (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .test_en       (scan_en),
-    .gate_dp_en    (gate_dp_en),
-    .gate_res_en   (gate_res_en),
-    .rst_stretch_n (rst_stretch_n),
-    .clk_aon       (clk_aon),
-    .clk_dp        (clk_dp),
-    .clk_res       (clk_res)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_en     (scan_en),
+    .gate_dp_en  (gate_dp_en),
+    .gate_res_en (gate_res_en),
+    .clk_aon     (clk_aon),
+    .clk_dp      (clk_dp),
+    .clk_res     (clk_res)
   );
 
   // sequencer outputs
@@ -162,7 +160,7 @@ module pimc
 
   pimc_seq #(.SCAN_LANES(SCAN_LANES)) u_seq (
     .clk          (clk_aon),
-    .rst_n        (rst_stretch_n),
+    .rst_n        (rst_n),
     .test_en      (scan_en),
     .tx_held      (tx_held),
     .rx_count     (rx_count),
@@ -202,7 +200,7 @@ module pimc
     .clk_aon         (clk_aon),
     .clk_dp          (clk_dp),
     .rst_core_n      (rst_core_n),
-    .rst_port_n      (rst_stretch_n),
+    .rst_port_n      (rst_n),
     .test_en         (scan_en),
     .stall           (stall),
     .phase           (phase),
@@ -263,7 +261,7 @@ module pimc
   pimc_rx u_rx (
     .clk         (clk_aon),
     .rst_n       (rst_core_n[5]),
-    .rst_port_n  (rst_stretch_n),
+    .rst_port_n  (rst_n),
     .test_en     (scan_en),
     .core_busy   (core_busy),
     .phase       (phase),

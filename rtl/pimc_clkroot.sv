@@ -5,16 +5,15 @@ module pimc_clkroot (
   input  logic test_en,
   input  logic gate_dp_en,
   input  logic gate_res_en,
-  output logic rst_stretch_n,
   output logic clk_aon,
   output logic clk_dp,
   output logic clk_res
 );
 
   logic aon_en;
+  logic aon_open;
   logic dp_en;
   logic res_en;
-  logic rst_last_n;
 
   // Hold the always-on enable in a flop like the other two, because OpenSTA
   // passes no edge through a clock gate whose enable is tied high.
@@ -24,23 +23,21 @@ module pimc_clkroot (
     .QN  (aon_en)
   );
 
-  // Stretch the core reset over one more edge. At power-on the always-on gate can miss the first
-  // edge, because its enable flop is valid only once clocked, and every root gate passes the second.
-  always_ff @(posedge clk) begin
-    rst_last_n <= rst_n;
-  end
-
-  assign rst_stretch_n = rst_n & rst_last_n;
+  // Open the always-on gate while rst_n is low, so that a reset of one edge at power-on reaches
+  // the core whatever the enable flop and the gate's latch powered up as. The enable flop holds
+  // 1 from the first edge on, so rst_n changes the gate enable only before that edge, and the
+  // functional constraints cut the path from rst_n to this enable.
+  assign aon_open = aon_en | ~rst_n;
 
   // open both gates during reset so that every register takes it
   always_ff @(posedge clk) begin
-    dp_en <= gate_dp_en | ~rst_stretch_n;
-    res_en <= gate_res_en | ~rst_stretch_n;
+    dp_en <= gate_dp_en | ~rst_n;
+    res_en <= gate_res_en | ~rst_n;
   end
 
   pimc_icg u_gate_aon (
     .clk     (clk),
-    .en      (aon_en),
+    .en      (aon_open),
     .test_en (test_en),
     .gclk    (clk_aon)
   );
@@ -58,5 +55,8 @@ module pimc_clkroot (
     .test_en (test_en),
     .gclk    (clk_res)
   );
+
+  // the enable flop holds the always-on gate open after the first edge
+  a_aon_open: assert property (@(posedge clk) disable iff (!rst_n) aon_en);
 
 endmodule
