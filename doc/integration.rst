@@ -4,7 +4,9 @@ Kamet-PIMC integration guide
 Kamet-PIMC cancels the passive intermodulation that the four transmit
 branches of a 4T4R FDD radio unit leak into its four receive branches. It is
 one flat ASAP7 hard macro with nine SRAMs, clocked at 1.0 GHz, with an
-AHB-Lite slave for its configuration. This guide gives what you need to
+AHB-Lite slave for its configuration. It works with transmit signals from
+-15 dBFS to -3 dBFS complex RMS (*Kamet-PIMC specification*, Transmit
+level). This guide gives what you need to
 place the block in a chip and connect it. The figures come from run r54 (a
 run from an empty build folder) and its sign-off run; *Open items* says
 what is open.
@@ -69,7 +71,7 @@ sources, and no phase relation between them is assumed.
 Both resets are active low and synchronous to their own clocks, so the chip
 must drive each from a register on that clock, within the budget below.
 ``rst_n`` must be asserted at power-on, because the core reset aligns the
-configuration toggles of the two domains.
+configuration toggles of the two domains. One edge of it is enough.
 
 .. list-table::
    :header-rows: 1
@@ -79,11 +81,13 @@ configuration toggles of the two domains.
    * - ``rst_n``
      - Every core register returns to its reset value, the sample index
        restarts at 0 and the nine SRAMs are cleared. ``tx_ready``,
-       ``rx_ready`` and ``cor_valid`` stay low until the clear has ended.
-       The register file sees the core as unavailable, sends the
-       configuration image again when the core returns and sets
-       ``STATUS.LISTS_LOST``. The host must write the eligibility lists
-       again, and both sample sources must restart at sample 0.
+       ``rx_ready`` and ``cor_valid`` are low from the cycle after the edge
+       that samples ``rst_n`` low until the clear has ended. The register
+       file sees the core as unavailable, sends the configuration image
+       again when the core returns and sets ``STATUS.LISTS_LOST``. The host
+       must write the eligibility lists again, and both sample sources must
+       restart at sample 0, once ``STATUS.BUSY`` reads 0 if sample 0 must
+       run on the host's configuration.
    * - ``hresetn``
      - The register file returns to its reset values with ``LISTS_LOST`` set
        and sends that image once the reset ends. A transfer that was already

@@ -518,7 +518,7 @@ aligns the two toggles at power-on, so ``rst_n`` must be asserted at power-on.
 The always-on root gate is open while ``rst_n`` is low, so the first edge
 at power-on reaches the core whatever its gate powered up as. After that edge
 its enable register holds it open, so ``rst_n`` never changes that enable
-in operation, and its path to the enable is not timed. The other root gates
+in operation, and its path to the enable is timed for hold only. The other root gates
 open during the core reset from registers. One cycle of ``rst_n`` resets
 every core register that has a reset value.
 

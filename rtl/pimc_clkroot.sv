@@ -24,9 +24,9 @@ module pimc_clkroot (
   );
 
   // Open the always-on gate while rst_n is low, so that a reset of one edge at power-on reaches
-  // the core whatever the enable flop and the gate's latch powered up as. The enable flop holds
-  // 1 from the first edge on, so rst_n changes the gate enable only before that edge, and the
-  // functional constraints cut the path from rst_n to this enable.
+  // the core whatever the enable flop and the gate's latch powered up as. In function the enable
+  // flop holds 1 from the first edge on, so rst_n changes the gate enable only before that edge,
+  // and the functional constraints cut setup on the path from rst_n to this enable.
   assign aon_open = aon_en | ~rst_n;
 
   // open both gates during reset so that every register takes it

@@ -65,11 +65,13 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$fabric -max 2000 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
-# Cut rst_n from the always-on gate's enable. The enable flop beside it holds
-# 1 from the first clk edge on (D tied low, output QN), so rst_n opens the gate
-# only before that edge, at power-on, while it is held low. The assertion
-# a_aon_open checks that the flop is 1 at every edge out of reset.
-set_false_path -from [get_ports rst_n] -to [get_pins u_clkroot.u_gate_aon.u_cell/ENA]
+# Cut setup from rst_n to the always-on gate's enable. The enable flop beside
+# it holds 1 from the first clk edge on (D tied low, output QN), so rst_n opens
+# the gate only before that edge, at power-on, while it is held low. The
+# assertion a_aon_open checks that the flop is 1 at every edge out of reset.
+# Hold stays timed, because a rise of rst_n just after the first edge must not
+# close the gate's latch on that edge.
+set_false_path -setup -from [get_ports rst_n] -to [get_pins u_clkroot.u_gate_aon.u_cell/ENA]
 
 # Time the chain ports in function too, since the chain flops keep their scan
 # data checks. Chain 7 begins in the hclk domain, and every chain ends in clk.
