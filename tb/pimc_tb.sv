@@ -2843,6 +2843,70 @@ module pimc_tb;
       transfer_count = int'(count[15:0]);
     endtask
 
+    // Three blocks of kernel 0 in every branch, (0,1) and (0,2) at 0.37 of full scale per tap and
+    // (0,3) at 0.31, so the two slots should settle on (0,1) and (0,2) within the first rescan and
+    // keep them. HYST is 2. The level is the RMS of each transmit part, LEVEL_HIGH unless +level
+    // gives another.
+    task automatic test_thrash();
+      localparam int RESCAN = 128 / SCAN_LANES * 128;
+      real gains [3] = '{0.37, 0.37, 0.31};
+      real level;
+      int unsigned index;
+      int changes;
+      level = LEVEL_HIGH;
+      void'($value$plusargs("level=%f", level));
+      bring_up();
+
+      // restart the core on the three-block scene
+      sources_held = 1'b1;
+      start_epoch();
+      paths.delete();
+      for (int block = 0; block < 3; block++) begin
+        for (int tap = 0; tap < 4; tap++) begin
+          paths.push_back(make_path(0, 1, 2, 4 * (block + 1) + tap, gains[block]));
+        end
+      end
+      gaussian = 1'b1;
+      tx_rms = level * 2048.0;
+      noise_rms = 2.0;
+      note($sformatf("complex Gaussian transmit at %0.3f of full scale in each part (%0.1f dBFS)", level,
+                     20.0 * $log10(level * 1.41421356)));
+      lists = all_eligible();
+      watchdog_cycles = cycle + 3 * RESCAN * SLOT_CYCLES + 100000;
+      core_reset(10, 0);
+
+      // 128-sample windows, G0 1024, DELTA 0, MU 2, HYST 2
+      reg_write(ADDR_STEP, 32'h0000_0202);
+      reg_write(ADDR_GAIN, 32'h0000_0400);
+      commit("scan and update settings", index);
+      run_until(3 * RESCAN + 256);
+      drain_and_check();
+      note($sformatf("model made %0d swaps", model.swaps()));
+
+      // count slot changes in each rescan, sampled every 64 slots
+      for (int r = 1; r <= 3; r++) begin
+        changes = 0;
+        for (int n = (r - 1) * RESCAN + 128; n < r * RESCAN; n += 64) begin
+          for (int b = 0; b < 4; b++) begin
+            for (int s = 0; s < 2; s++) begin
+              if (model.active_j_at(n, b, s) != model.active_j_at(n - 64, b, s)) begin
+                changes++;
+              end
+            end
+          end
+        end
+        note($sformatf("rescan %0d: %0d slot changes", r, changes));
+        for (int b = 0; b < 4; b++) begin
+          note($sformatf("branch %0d active at %0d: (%0d,%0d) (%0d,%0d)", b, r * RESCAN - 1,
+                         model.active_k_at(r * RESCAN - 1, b, 0), model.active_j_at(r * RESCAN - 1, b, 0),
+                         model.active_k_at(r * RESCAN - 1, b, 1), model.active_j_at(r * RESCAN - 1, b, 1)));
+        end
+        if (r > 1 && changes != 0) begin
+          fail($sformatf("rescan %0d: %0d slot changes after the two strongest blocks were found", r, changes));
+        end
+      end
+    endtask
+
     task automatic run_test();
       case (test_name)
         "workload": test_workload();
@@ -2856,6 +2920,7 @@ module pimc_tb;
         "branches": test_branches();
         "linerate": test_linerate();
         "hreset_pulse": test_hreset_pulse();
+        "thrash": test_thrash();
         default: begin
           keep_going = 1'b0;
           fail($sformatf("unknown test %s", test_name));
