@@ -5,7 +5,7 @@ Kamet-PIMC cancels the passive intermodulation that the four transmit
 branches of a 4T4R FDD radio unit leak into its four receive branches. It is
 one flat ASAP7 hard macro with nine SRAMs, clocked at 1.0 GHz, with an
 AHB-Lite slave for its configuration. It works with transmit signals from
--15 dBFS to -3 dBFS complex RMS (*Kamet-PIMC specification*, Transmit
+-13.5 dBFS to -6 dBFS complex RMS (*Kamet-PIMC specification*, Transmit
 level). This guide gives what you need to
 place the block in a chip and connect it. The figures come from run r54 (a
 run from an empty build folder) and its sign-off run; *Open items* says

@@ -112,19 +112,25 @@ Transmit level
 --------------
 
 The scanner and the update lane see the kernels through ``k8``, which keeps
-bits 4 to 11 of the Q3.13 kernel. This scale suits transmit signals with
-Gaussian-like statistics, such as an OFDM carrier, from -15 dBFS to -3 dBFS
-complex RMS, that is with each part from 0.126 to 0.50 of full scale RMS.
-Over that range the scanner finds, and the update lane cancels, PIM from
-blocks whose coefficients reach 0.37 of full scale. Two such blocks give
-about -49 dBFS of received PIM at -15 dBFS and about -15 dBFS at -3 dBFS.
+bits 4 to 11 of the Q3.13 kernel. They work with transmit signals of
+Gaussian-like statistics, such as an OFDM carrier, from -13.5 dBFS to -6 dBFS
+complex RMS, that is with each part from 0.15 to 0.35 of full scale RMS. Over
+that range the scanner finds, and the update lane cancels, PIM from blocks
+whose coefficients reach 0.37 of full scale, and the selector settles on the
+stronger blocks where their powers differ by more than the hysteresis margin,
+within the first rescan at -6 dBFS and within three at -13.5 dBFS. Two such
+blocks give about -45 dBFS of received PIM at -13.5 dBFS and about -23 dBFS
+at -6 dBFS.
 
-At the low end an 8-bit cross kernel has an RMS of about 2 LSB, and a block
-scores only a few units of ``S``. Below the range the scores fall toward
-zero, and the blocks are no longer found reliably. At the high end about a
-fifth of the 8-bit kernels saturate. The scanner still ranks the blocks and
-the coefficients still converge, because the clipping only limits the
-regressor, and the estimate uses the full 16-bit kernels.
+Near the low end an 8-bit cross kernel has an RMS of about 2 LSB, the scores
+are coarse, and a block that has just been swapped in converges slowly. A
+block about 1.5 dB weaker than an active one can then displace it for one
+rescan before the stronger block returns. Below -15 dBFS the blocks are no
+longer found reliably. Above -6 dBFS more of the 8-bit kernels saturate. The
+coefficients still converge, because the estimate uses the full 16-bit
+kernels, but a candidate's score, formed from the clipped kernels, then
+overstates its power against an active block's energy, so blocks within
+about 3 dB of each other can swap back and forth at every rescan.
 
 History
 -------

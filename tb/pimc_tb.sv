@@ -16,8 +16,8 @@ module pimc_tb;
   localparam int SWAP_ENERGY = 32 * 128 - 1 + 128 + 4;
 
   // ends of the transmit range, RMS of each part as a fraction of full scale
-  localparam real LEVEL_LOW = 0.126;
-  localparam real LEVEL_HIGH = 0.50;
+  localparam real LEVEL_LOW = 0.15;
+  localparam real LEVEL_HIGH = 0.35;
 
 
   import pimc_pkg::*;
