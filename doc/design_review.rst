@@ -269,3 +269,55 @@ fix column gives what was built instead.
        the corrected output register keeps its multiplexer, so no port
        reaches a gate enable.
      - Sign-off setup at SS on the gates' enables.
+
+Review of the port-fault change
+-------------------------------
+
+The second change after the freeze mends six faults seen at the ports: a
+one-edge ``rst_n`` at power-on that the always-on gate could miss, stream
+ports open in the cycle after the reset edge, an indirect read zeroed by a
+core reset, a short mute that lost updates, a command merged with the reset
+image, and 8-bit kernels that were zero at ordinary transmit levels. It was
+reviewed after its RTL was written and before its layout was signed off, by
+working cases through the RTL, the model and the constraints. No fault was
+found in the port reset, the status crossing, the mute clears or the model's
+scan-step rule. The rows give what was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The full false path from ``rst_n`` to the always-on gate's enable
+       also removed its hold check. A rise of ``rst_n`` just after the
+       first edge at power-on could then reach the gate's latch inside that
+       edge's hold window and lose the one-edge reset again.
+     - moderate
+     - The exception cuts setup only, so hold on that path stays timed.
+     - Sign-off hold at FF in the functional mode.
+   * - P2
+     - Three blocks of kernel 0 for two slots, 0.37, 0.37 and 0.31 of full
+       scale: at 0.50 of full scale per part the weaker block displaced a
+       stronger one at every rescan (25 swaps in three rescans), because a
+       candidate's score from the clipped 8-bit kernels overstates its
+       power against an active block's energy, about twice at that level.
+     - moderate
+     - The specification's transmit range ends at -6 dBFS, where no slot
+       changed after the first rescan, and its Transmit level section says
+       what happens above it. A score that matches the clipping was not
+       built.
+     - ``+test=thrash`` with ``+level``, run by hand: passes at 0.35,
+       fails at 0.15 (a weaker block held for one rescan) and at 0.50.
+   * - P3
+     - In scan capture the always-on gate's enable flop holds whatever the
+       chain loaded, so a capture with 0 there and ``rst_n`` high gives the
+       always-on registers no capture edge.
+     - minor
+     - None. It affects only test patterns, which the project does not
+       generate.
+     - Not covered.
