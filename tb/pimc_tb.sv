@@ -1708,7 +1708,14 @@ module pimc_tb;
       run_slots(random_range(CONTROL, 12, 40));
       reg_write(ADDR_CTRL, shadow_ctrl & ~32'h10);
       pulse_reset(1);
+
+      // Stop the outputs for stretches longer than a slot after the pulse, so that results wait
+      // in the residual buffer and must leave it in order from sample 0.
+      check_latency = 1'b0;
+      cor_bursts = 1'b1;
+      note("cor_ready low for stretches of 16 to 72 cycles after the one-cycle rst_n");
       run_until(400);
+      cor_bursts = 1'b0;
       drain_and_check();
     endtask
 
@@ -2489,6 +2496,12 @@ module pimc_tb;
           paths[p].gain_q[b] = 0.0;
         end
       end
+
+      // branches 0 to 2 also have a path in block (0,1), which they may not take, so that the
+      // scanner's kernel 0 operands give a large score there
+      paths.push_back(make_path(0, 1, 2, 6, 0.25));
+      paths[6].gain_i[3] = 0.0;
+      paths[6].gain_q[3] = 0.0;
       bring_up();
 
       // Warm starts: block (4,0) with taps 0 and 1 at -4200 and -9500 (q = 823), block (4,1)
@@ -2500,6 +2513,11 @@ module pimc_tb;
 
       // Block (6,2) comes in with tap 1 at 15400 (q = 1809).
       sram_write(3, 2 * (16 * 6 + 2), 64'h0000_3C28_0000_0000);
+
+      // Block (7,3) comes in with tap 0 at 10000. It takes slot 1, whose tap 0 is the read of
+      // history SRAM 3 in phase 15, and at line rate a stall follows that read in about one slot
+      // of four, so the estimate depends on the SRAM repeating it through the stall.
+      sram_write(3, 2 * (16 * 7 + 3), 64'h0000_0000_0000_2710);
       reg_write(ADDR_STEP, 32'h0000_0204);
       commit("128-sample windows", index);
       eligible = '0;
@@ -2523,6 +2541,12 @@ module pimc_tb;
         fail("adaptation still on at the first restore");
       end
       run_until(2300);
+
+      // read back the scores of block (0,1), complete since the windows of lag 7 ended
+      for (int b = 0; b < 3; b++) begin
+        sram_read(SCORE_MACRO, score_number(b, 0, 1) / 4, $sformatf("score word of block (0,1) in branch %0d", b));
+        note($sformatf("branch %0d: score of block (0,1) %0d", b, sram_reads[sram_reads.size() - 1].data[15:0]));
+      end
       span = tx_time[first + 1000] - tx_time[first];
       stalls = 0;
       for (int n = first; n < first + 1000; n++) begin
