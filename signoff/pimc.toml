@@ -42,6 +42,13 @@ from = ["u_cfg.status"]
 to = ["u_ahb.ahb_hrdata", "u_ahb.cfg_count", "u_ahb.cfg_index", "u_ahb.sram_rdata"]
 reason = "the status changes only when the core applies a transfer or ends its SRAM read, a cycle before the acknowledge toggles, and a core reset leaves it as it is, so it holds until the next request, which the register file sends only after it has taken the status on the believed acknowledge"
 
+# rst_n into the always-on root gate's enable, timed for hold only
+[[crossing]]
+scheme = "static"
+from = ["rst_n"]
+to = ["u_clkroot.u_gate_aon.u_cell.ENA"]
+reason = "the enable flop beside the gate holds 1 from the first clk edge on, so rst_n reaches the gate's latch only before that edge, at power-on, while it is held low; the assertion a_aon_open checks the flop at every edge out of reset"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func/pimc.sdc"]

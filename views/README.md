@@ -1,12 +1,12 @@
 # Kamet-PIMC hand-off views
 
 These are the block's abstract and timing models, as `make views` writes
-them from the final database. The copies here come from run r54, a
-`make signoff` from an empty build folder at commit `4d0c51e`, whose views
-were read back in fresh sessions. The abstract equals r47's, r49's and
-r51's byte for byte. The timing models differ from r51's in about 2,400
-lines each, since r54's flow adds hold buffers on the global routes and
-routes differently (record r52 to r54).
+them from the final database. The copies here come from run r56, a
+`make signoff` from an empty build folder at commit `14fa15f`, whose views
+were read back in fresh sessions. Against run r54's copies the abstract
+places the AHB-Lite, scan, transmit, receive and corrected-output pins
+differently along their edges (the die, layers and edges are unchanged),
+and the timing models differ in about 2,400 lines each.
 
 | file | view |
 |---|---|
