@@ -32,28 +32,28 @@ edge from the lower left corner, as in the abstract.
      - M4
      - 104
      - ``tx_valid``, ``tx_ready``, ``tx_i``, ``tx_q``
-     - 70.8 to 82.0
+     - 57.1 to 69.2
    * - south
      - M5
      - 138
-     - ``rx_valid``, ``rx_ready``, ``rx_i``, ``rx_q``, ``clk`` (137.0),
+     - ``rx_valid``, ``rx_ready``, ``rx_i``, ``rx_q``, ``clk`` (137.1),
        ``rst_n`` (139.1)
-     - 52.5 to 139.1
+     - 36.7 to 139.1
    * - north
      - M5
      - 136
      - ``cor_valid``, ``cor_ready``, ``cor_i``, ``cor_q``
-     - 53.8 to 112.8
+     - 39.1 to 103.7
    * - east
      - M4
      - 88
-     - AHB-Lite ports, ``hclk`` (107.1), ``hresetn`` (122.3)
-     - 68.7 to 135.2
+     - AHB-Lite ports, ``hclk`` (87.9), ``hresetn`` (98.1)
+     - 68.7 to 100.9
    * - east
      - M4
      - 17
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 45.1 to 68.4
+     - 45.1 to 59.1
 
 The unread ``ahb_htrans[0]`` is placed at 68.7 um, next to the scan outputs.
 Every data port has a buffer of its own next to its pin.

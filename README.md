@@ -8,51 +8,58 @@ from every received sample an adaptive filter (proportionate NLMS) over the
 two kernel blocks per branch that a background scanner finds strongest. It is
 one flat ASAP7 hard macro clocked at 1.0 GHz, with nine SRAMs.
 
-**Status: not signed off.** Run r54 is `make signoff` from an empty build
-folder at commit `4d0c51e` with the Makefile's pinned 14 threads. Its
-sign-off command passes 28 checks, among them slack (setup +2.26 ps at SS,
-hold +1.57 ps at FF), drc, lvs, routing, electrical, clocks, ir, equiv,
-gatesim, mutants and rtl, and fails only `rebuilt`, since the committed
-views were then r51's. With r54's views committed (`a046042`, whose flow
-equals `4d0c51e`), `signoff run --only rebuilt` passes on r54's build. Of
+**Status: not signed off.** Run r56 is `make signoff` from an empty build
+folder at commit `14fa15f` with the Makefile's pinned 14 threads. Its
+sign-off command passes 27 checks, among them slack (setup +2.80 ps at SS,
+hold +0.042 ps at FF), drc, lvs, routing, electrical, clocks, ir, equiv,
+gatesim, mutants and rtl. It fails `rebuilt`, since the committed views were
+then r54's, and `crossings`, since the setup-only exception on `rst_n` into
+the always-on gate's enable makes that path an asynchronous input that had
+no entry. With r56's views and a static entry committed (`68c16e5`, whose
+flow and constraints equal `14fa15f`), `signoff run --only rebuilt` and
+`--only crossings` pass on r56's build. The commits between `14fa15f` and
+`bc4c9d2` change only the bench, the documents and the sign-off
+configuration, and r56's sign-off command read the bench of `bc4c9d2`. Of
 the own checks, scan shift, SLVT share, pin edges and the reset simulation
-pass; utilization fails, as the frozen outline fixes, and so does clock
-skew, 88.9 ps at SS against 80 ps. Both stand in `signoff/pending` with
-their causes. The figures here come from run r54 and its sign-off run
-unless a row names another run. Run r51 (r49's routed design through the
-final ECO) gave SIGNOFF PASS with 78.1 ps of skew, but not from an empty
-folder, and its flow did not repeat (below).
+pass, and the idle power record passes at 12.6%; utilization fails, as the
+frozen outline fixes, and so does clock skew, 82.8 ps at SS against 80 ps.
+Both stand in `signoff/pending` with their causes. The figures here come
+from run r56 and its sign-off run unless a row names another run.
 
-The RTL was frozen at commit `17e31aa` and changed once after the freeze,
-at commit `3b0d55e`, for three reports of run r23: idle power, the setup
-miss from `rst_n` into the slot clock gate, and a configuration transfer
-that an `hresetn` pulse could apply twice. The change was reviewed before
-it was written (`doc/design_review.rst`, C1 to C6), and the bench (16 of
-16 items, among them `test=hreset_pulse`), coverage, mutants and the
-four-state reset simulation pass on it. The outline stays frozen.
+The RTL was frozen at commit `17e31aa` and changed twice after the
+freeze. Commit `3b0d55e` answered three reports of run r23 (idle power, the
+setup miss from `rst_n` into the slot clock gate, and a configuration
+transfer that an `hresetn` pulse could apply twice), reviewed before it was
+written (`doc/design_review.rst`, C1 to C6). The commits after `cafd97c` up to
+`bc4c9d2` mend six faults seen at the ports, each with a bench case that
+failed before the mend: a one-edge `rst_n` at power-on that the always-on
+root gate could miss, stream ports that took a transfer in the cycle after
+the reset edge, an indirect read that a closely following core reset
+returned as zero with OKAY, a mute shorter than three slots that lost the
+last updates, a command merged with the reset image after `hresetn`, and
+8-bit kernels that were zero at ordinary transmit levels (the narrowing now
+keeps bits 4 to 11, and the specification gives the transmit range, -13.5
+to -6 dBFS). That change was reviewed after its RTL was written
+(`doc/design_review.rst`, P1 to P3), and its layout is run r56. The
+outline stays frozen.
 
 Runs r47 and r49 ran one flow from empty and routed differently. Runs r52
 to r54 found where they part and end it (record r52 to r54): the tree
 repair's mirroring step took its cells in the order of their memory
-addresses, and it was dropped (`240fb9c`). Since then two runs of the tree
-repair and global route from one placement gave equal databases byte for
-byte (r53 and r53b), and r54 repeated r53's figures at every stage that
-both reached. The detailed route of r54, run again from its global routes
-(r54b), gave an equal routed database, and its ECO, finish and views, run
-again on that database (r54c), gave equal databases, netlists, abstract
-and timing models. The global-route stage now also repairs hold with a 5 ps margin
-(`cd850eb`), since the park gates' branches came 77 ps late there in r53,
-and r54's routed hold before the ECO was -1.7 ps (r49: -9.3 ps).
+addresses, and it was dropped (`240fb9c`). Since then every stage has been
+shown to repeat byte for byte at 14 threads, from synthesis to the views
+(r52 to r54c). The global-route stage also repairs hold with a 5 ps margin
+(`cd850eb`).
 
-From an empty folder to the read views took 2 h 47 min in r54, with the
-detailed router at zero violations after seven passes (90.6 min, a peak
-of 48,345,316 kB resident by `/usr/bin/time`, on a machine of 47 GB that
-carried a 16 GB swap file added outside the project; how much of the swap
-r54 used was not recorded). The sign-off command took 38 min more.
+From an empty folder to the read views took 2 h 45 min in r56, with the
+detailed router at zero violations after seven passes (87.7 min, a peak of
+48,569,608 kB resident by `/usr/bin/time`, on a machine of 47 GB that
+carried a 16 GB swap file added outside the project). The sign-off command
+and the own checks took 39 min more.
 
-![Placed registers of run r54 by unit](doc/img/placed.png)
+![Placed registers of run r56 by unit](doc/img/placed.png)
 
-*Registers of run r54 after placement (byte for byte the picture of r49's), coloured by unit, drawn by
+*Registers of run r56 after placement, coloured by unit, drawn by
 `scripts/placement_picture.py` from the placed DEF: scanner lane blue,
 receive path red, update lane green, selector purple, coefficient file
 brown, history pink, gather olive, kernel generator cyan, MAC lanes orange,
@@ -62,9 +69,9 @@ the corners and the score SRAM S on the east band. The placer has no region
 per unit, and it puts the coefficient file east of the channel rather than
 in the west gap that the plan gives it.*
 
-![Routed design, run r54](doc/img/routed.png)
+![Routed design, run r56](doc/img/routed.png)
 
-*Signal and clock wires of run r54, routed to
+*Signal and clock wires of run r56, routed to
 zero router violations, drawn by `scripts/routed_picture.py` from the final
 DEF with the supply rails and straps left out: M2 grey, M3 yellow, M4 blue,
 M5 green, M6 orange, M7 red, SRAMs outlined. M7 carries the long
@@ -74,27 +81,28 @@ north-south runs of the centre channel and beside the score SRAM.*
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | r54: -43.3 ps (TNS -3.98 ns) after the tree and its repair, -81.9 ps (TNS -24.8 ns) on the global routes, -74.5 ps (TNS -7.43 ns) routed; after the ECO's 4,908 swaps +2.2 ps in the flow's report on the final extraction; sign-off: setup met in both modes at every corner, +2.26 ps | run r54 and its sign-off run |
-| fabric clock | 250 MHz | met at every corner in sign-off | sign-off run of r54 |
-| hold at FF | no negative slack | r54: +4.9 ps after the tree and its hold repair (12,488 buffers), -18.8 ps on the global routes and +5.0 ps after 348 hold buffers there, -1.7 ps routed; after the ECO's swaps (35 flip-flops to RVT among them) +1.6 ps in the flow's report; sign-off: hold met in both modes at every corner, +1.57 ps at FF | run r54 and its sign-off run |
-| slew, capacitance, fanout | slew at most 320 ps, clock pins at most 60 ps at typical | sign-off's electrical check passes on r54; its ECO found no pin over the limit | sign-off run of r54 |
-| sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | sign-off run of r54, test=workload |
+| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | r56: -50.9 ps (TNS -3.58 ns) after the tree and its repair, -78.6 ps (TNS -23.2 ns) on the global routes, -83.9 ps (TNS -6.53 ns) routed; after the ECO's 3,447 swaps +2.8 ps in the flow's report on the final extraction; sign-off: setup met in both modes at every corner, +2.80 ps | run r56 and its sign-off run |
+| fabric clock | 250 MHz | met at every corner in sign-off | sign-off run of r56 |
+| hold at FF | no negative slack | r56: -26.2 ps after the tree and its hold repair (17,710 buffers), -41.8 ps on the global routes and +5.0 ps after 989 hold buffers there, -6.4 ps routed; after the ECO's swaps +0.0 ps in the flow's report; sign-off: hold met in both modes at every corner, +0.042 ps at FF (a scan hop between two status flops) | run r56 and its sign-off run |
+| slew, capacitance, fanout | slew at most 320 ps, clock pins at most 60 ps at typical | sign-off's electrical check passes on r56 (worst slew 291.5 ps); its ECO found no pin over the limit | sign-off run of r56 |
+| sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | sign-off run of r56, test=workload |
 | receive-to-corrected latency | at most 6 cycles | 2 | same |
 | bit-exact output | every corrected sample equals the model | 16 of 16 bench items pass | same |
-| coverage | 90% of lines and branches | 98.4% of lines, 95.5% of branches | sign-off run of r18; the coverage check passes on r54 |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% | sign-off run of r18; the mutants check passes on r54 |
-| size | about 50,000 placed cells in the requirements, corrected to 118,013 cells (the specification's Floorplan section derives it from the flops that the function fixes); the size check allows 1.5 times the limits' 100,000 at synthesis | 118,013 cells after synthesis of the frozen RTL, the corrected estimate itself; 112,449 after synthesis of the changed RTL (size check passes); 136,424 standard cells on r54's final database (fill, decap and taps excluded); one scanner lane | runs r23 and r54 |
-| outline | 3:2 at 52% starting utilization, frozen at RTL freeze | frozen 273.942 x 182.520 um core, die 276.102 x 184.680 um (50,990.5 um2); 52.09% at the first floorplan with the frozen RTL (r23), 51.25% with the changed RTL, so the own check fails (56.83% final) | `make own-checks` on r23 and r54 |
-| SLVT share | at most 32% of cells | 7.62% of 136,424 standard cells, after the ECO's swaps | `make own-checks` on r54 |
+| cancellation at ordinary transmit levels | the radio's levels (the specification's Transmit level gives -13.5 to -6 dBFS) | both blocks of every branch found; residual PIM 0.0007 to 0.0009 of the received PIM at -13.5 dBFS, under 0.0001 at -6 dBFS | sign-off run of r56, test=swaps |
+| coverage | 90% of lines and branches | 99.1% of lines, 97.3% of branches | sign-off run of r56 |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% | sign-off run of r56 |
+| size | about 50,000 placed cells in the requirements, corrected to 118,013 cells (the specification's Floorplan section derives it from the flops that the function fixes); the size check allows 1.5 times the limits' 100,000 at synthesis | 118,013 cells after synthesis of the frozen RTL, the corrected estimate itself; 113,316 after synthesis of the current RTL (size check passes); 141,152 standard cells on r56's final database (fill, decap and taps excluded); one scanner lane | runs r23 and r56 |
+| outline | 3:2 at 52% starting utilization, frozen at RTL freeze | frozen 273.942 x 182.520 um core, die 276.102 x 184.680 um (50,990.5 um2); 52.09% at the first floorplan with the frozen RTL (r23), 51.37% with the current RTL, so the own check fails (57.40% final) | `make own-checks` on r23 and r56 |
+| SLVT share | at most 32% of cells | 5.81% of 141,152 standard cells, after the ECO's swaps | `make own-checks` on r56 |
 | pin edges, SRAM placement, halos, chains, frozen outline | as planned | every item passes | `make ci-flow` (floorplan check on the global placement) at `7038bc1` |
-| pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r54's final database |
-| scan | eight chains balanced within one flop | 8 chains of 2,213 or 2,214 flops (17,711), 8,920 shift cycles with every bit as expected | `make own-checks` on r54's final database |
-| four-state reset | no control output unknown after reset | pass | `make own-checks` on r54's synthesized netlist |
-| clock tree | insertion at most 600 ps at SS (the specification's budget, derived again from the root gates' enables), skew at most 80 ps at the rising edge | **missed**: `clk` skew 88.9 ps at SS (77.2 ps typical, 71.1 ps FF), insertion 548.5 ps at SS; `hclk` insertion 178.0 ps; sign-off's clocks check clean. r49 and r51 gave 78.1 ps | `make own-checks` and the sign-off run on r54's final database |
-| idle standard-cell power | at most 15% of full load | 12.7% (6.021 of 47.319 mW) with extracted parasitics at the typical corner; idle clock 2.954 mW, registers 1.724 mW (r23: 22.2%) | `make idle-power` on r54's final database |
-| routing on M2 to M7 | no overflow | 0 overflow at global route, 29.67% of resources; 0 detailed-router violations after seven passes (90.6 min, peak 48.3 GB with swap); sign-off's routing check clean, 1,013,910 um of wire | run r54 and its sign-off run |
-| static IR drop | within 3% per rail | 1.56% worst drop on VDD (10.9 mV), 1.44% on VSS, from the sign-off run's own power | sign-off run of r54 |
-| DRC, LVS, equivalence | no class beyond a stock block's, clean, equal | drc, lvs, equiv and rtl pass (LVS by traced metal, no device extraction in ASAP7) | sign-off run of r54 |
+| pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r56's final database |
+| scan | eight chains balanced within one flop | 8 chains (17,725 flops), 8,928 shift cycles with every bit as expected | `make own-checks` on r56's final database |
+| four-state reset | no control output unknown after reset | pass | `make own-checks` on r56's synthesized netlist |
+| clock tree | insertion at most 600 ps at SS (the specification's budget, derived again from the root gates' enables), skew at most 80 ps at the rising edge | **missed**: `clk` skew 82.8 ps at SS (67.6 ps typical, 61.7 ps FF), insertion 489.3 ps at SS; `hclk` insertion 185.1 ps; sign-off's clocks check clean. r49 and r51 gave 78.1 ps | `make own-checks` and the sign-off run on r56's final database |
+| idle standard-cell power | at most 15% of full load | 12.6% (5.899 of 46.824 mW) with extracted parasitics at the typical corner; idle clock 2.872 mW, registers 1.720 mW (r23: 22.2%) | `make idle-power` on r56's final database |
+| routing on M2 to M7 | no overflow | 0 overflow at global route, 28.34% of resources; 0 detailed-router violations after seven passes (87.7 min, peak 48.6 GB with swap); sign-off's routing check clean, 976,178 um of wire | run r56 and its sign-off run |
+| static IR drop | within 3% per rail | 1.69% worst drop on VDD (11.8 mV), 1.35% on VSS, from the sign-off run's own power | sign-off run of r56 |
+| DRC, LVS, equivalence | no class beyond a stock block's, clean, equal | drc, lvs, equiv and rtl pass (LVS by traced metal, no device extraction in ASAP7) | sign-off run of r56 |
 
 ## Using the repository
 
@@ -123,7 +131,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3.
 Results go to `build/`, which you can make a link to a cache folder. Every
 stage restarts when the content of its inputs changes. `make -j3 signoff`
 writes the three timing views side by side. CI runs `make ci`; it was last run on this machine at commit `f0f18f8`
-(982 s), and not for this landing, since runs r54 to r54c had the machine.
+(982 s), and not for this landing, since run r56 had the machine.
 
 ## Documents
 
@@ -141,62 +149,84 @@ writes the three timing views side by side. CI runs `make ci`; it was last run o
 
 ## Open items
 
-- Clock skew: 88.9 ps at SS on r54 against 80 ps. The balance step pads
-  register groups on the placement estimate, and padded branches behind
-  clock gates route later than estimated (up to 38 ps on the latest path,
-  record r52 to r54). r54's global routes give only 72.5 ps, since the
-  routed arrivals fall 11 to 50 ps before them by sink, so trial t55, which
-  timed the balance on global routes, would not have caught the miss either
-  (it also stopped on congestion from its unlegalized pads). r49 and r51
-  met 80 ps at 78.1 ps from the same tree database, with the tree repair's
-  mirroring that was dropped for repeatability. What is left to try is a
-  clock estimate calibrated on this design's extracted routes, or padding
-  early groups in the ECO on the routed database.
+- Clock skew: 82.8 ps at SS on r56 against 80 ps (88.9 ps on r54). The
+  balance step pads register groups on the placement estimate, and padded
+  branches behind clock gates route later than estimated (up to 38 ps on
+  r54's latest path, record r52 to r54). r54's global routes gave only
+  72.5 ps, so trial t55, which timed the balance on global routes, would not
+  have caught the miss either. r49 and r51 met 80 ps at 78.1 ps from one
+  tree database, with the tree repair's mirroring that was dropped for
+  repeatability. What is left to try is a clock estimate calibrated on this
+  design's extracted routes, or padding early groups in the ECO on the
+  routed database.
 - Release: no `make signoff` from an empty folder has given SIGNOFF PASS at
-  a commit that holds its own views, and 1.0 is not tagged. r54's views are
-  committed at `a046042`, whose flow equals r54's, and every stage has been
-  shown to repeat (below), so a run from empty at that commit is expected
-  to rebuild r54 and pass the sign-off command; that run has not been made,
-  and its own checks would still miss skew.
+  a commit that holds its own views, and 1.0 is not tagged. r56's views
+  and its crossing entry are committed at `68c16e5`, whose flow and
+  constraints equal r56's, so a run from empty at that commit is expected
+  to rebuild r56 and pass the sign-off command; that run has not been made,
+  and its own checks would still miss skew and utilization.
+- Hold margin: r56's hold at FF is +0.042 ps at sign-off, on a scan hop
+  between two status flops. The ECO swaps to meet it, with nothing to spare.
 - Repeatability: synthesis through placement gave equal outputs in r47,
-  r49 and r52 (and r54's placement picture equals r49's), the tree repair
-  and global route in r53 and r53b, the detailed route in r54 and r54b, and
-  the ECO, finish and views in r54 and r54c, each at 14 threads. Other
-  thread counts were not tried.
-- `make signoff` ends with exit 1 on r54 because the utilization and skew
-  own checks fail, as listed in `signoff/pending`.
-- Utilization: 51.25% at the first floorplan against 52 +/- 0.5%. The
-  outline was frozen at 52.09% with the RTL of commit `17e31aa`, the RTL
-  change removed 5,564 cells, and the outline does not change after the
-  freeze, so this miss stays.
+  r49 and r52, the tree repair and global route in r53 and r53b, the
+  detailed route in r54 and r54b, and the ECO, finish and views in r54 and
+  r54c, each at 14 threads. r56 was not repeated. Other thread counts were
+  not tried.
+- `make signoff` ends with exit 1 on r56 because the sign-off command's
+  `rebuilt` and `crossings` failed before `68c16e5`, and the utilization
+  and skew own checks fail, as listed in `signoff/pending`.
+- Utilization: 51.37% at the first floorplan against 52 +/- 0.5% (r56). The
+  outline was frozen at 52.09% with the RTL of commit `17e31aa`, the later
+  RTL changes synthesize to fewer cells, and the outline does not change
+  after the freeze, so this miss stays.
 - Router memory: the detailed router peaks at 46.8 (r46) to 48.4 GB
-  (r49) resident, against the machine's 47 GB (48.3 GB in r54). r47's
+  (r56: 48.6 GB) resident, against the machine's 47 GB. r47's
   router was killed for want of memory, and r49's finished only because
   the machine carried a 16 GB swap file, added outside the project; r54's
-  ran with the same swap file, whose use was not recorded. What sets the router's memory has not been found, so a
+  and r56's ran with the same swap file, and `swapon` showed 0 B of it in
+  use twice during r56's first router passes. What sets the router's memory has not been found, so a
   `make signoff` from empty needs more memory than 47 GB or a smaller
   hold repair.
 - Machine: the figures come from a 15-core AMD EPYC, on which one router
   pass takes 40% of its time on the machine of r41. From an empty folder
-  to the read views took 2 h 47 min in r54; on the slower machine a
+  to the read views took 2 h 45 min in r56; on the slower machine a
   `make signoff` from empty takes about 6.5 to 7 hours.
-- DRC: sign-off's deck drew 107 of the die's 532 windows in r54; other
-  windows (`--seed`) were not drawn. 52,100 markers lie in 16 rules that
+- DRC: sign-off's deck drew 107 of the die's 532 windows in r56; other
+  windows (`--seed`) were not drawn. 49,322 markers lie in 14 rules that
   stock blocks break too, which the check does not judge.
-- `rtl` check (r54): every item passes, with one note. 718 of the 54,873
+- `rtl` check (r56): every item passes, with one note. 718 of the 54,907
   compare points (the scanner lane's `square` registers among them) rest on
   20,000 random cycles rather than a proof. The check compares with
   `scan_en` low only.
-- Mutants: one survivor in the clock root (11) and four in control logic
-  (92, 94, 96, 100). Numbers 11, 92 and 94 are analysed in run record r02,
-  and 96 and 100 (the selector's restore scheduling and park target, 97
-  and 100 before the RTL change) in record m01: neither can change an
-  output in a reachable state.
+- Mutants (r56's sign-off run): one survivor in the clock root (12, 11 in
+  earlier draws) and four in control logic (92, 94, 96, 100). Numbers 92
+  and 94 are analysed in run record r02, and 96 and 100 in record m01:
+  neither can change an output in a reachable state. Number 12 is listed
+  below. Three more that survived the draw on the changed RTL (27, 28 and
+  93: the receive path's sub-sample valid, a scanner operand bit and the
+  history macro's enable) got directed cases in the resets and line-rate
+  runs (`bc4c9d2`) and are caught.
 - No run makes a selector decision for a branch whose swap is still pending,
   which the specification allows after a shorter window is written.
 - The bench list holds twelve runs, the most that sign-off's design check
   allows, so the second seed of `test=resets` made room for
-  `test=hreset_pulse`.
+  `test=hreset_pulse`, and the new cases for the port faults sit inside
+  existing runs.
+- Transmit level: above -6 dBFS the 8-bit kernels clip, and a candidate's
+  score, formed from the clipped correlation, overstates its power against
+  an active block's energy (about twice at -3 dBFS), so blocks within about
+  3 dB of each other swap at every rescan. `+test=thrash` (three blocks of
+  kernel 0 for two slots, run by hand because it takes about 17 s) gives
+  no slot change after the first rescan at 0.35 of full scale per part, one
+  in each later rescan at 0.15 (a weaker block held for one rescan), and 6
+  and 8 at 0.50. A score that matches the clipping, such as an active
+  block's energy from the same clipped correlation, was not built.
+- Mutant 12 of the current draw (the reset term that opens the scanner and
+  update-lane gate) is caught only from some power-up states: with
+  `+verilator+seed+2` the resets run fails under it, with the listed seed
+  11, which shows the power-up fault of the always-on gate, it passes. In
+  an operating reset the registers behind that gate hold only finished
+  work, as record r02 found.
 
 Known weaknesses, found by the unit tests and reviews of the code and not yet
 fixed:
@@ -210,9 +240,22 @@ fixed:
   sample of the pass-through span that ends at the default image's index
   instead, which holds for the image it writes (every branch disabled).
 - The testbench holds its assertions off until the first reset has ended.
-  Its runs with random initial values (`+verilator+rand+reset+2`, 40 seeds of
-  `test=resets`) were made by hand and are not in the sign-off bench list,
-  which has no room left.
+  Only the resets run starts from random initial values
+  (`+verilator+rand+reset+2 +verilator+seed+11`), chosen because it powers
+  the always-on gate up closed; which flop gets which value follows
+  Verilator's variable order, so another RTL or bench edit can move it.
+- Calling the bench's `bring_up` a second time, after an epoch has drained,
+  takes sample 0 into the core just before its reset; the mute test's second
+  epoch holds the sources first to avoid it.
+- In scan capture the always-on gate's enable flop holds whatever the chain
+  loaded, so a capture with 0 there and `rst_n` high gives the always-on
+  registers no capture edge. The project generates no test patterns.
+- At power-on, an `hresetn` released before the core-unavailable level has
+  crossed into `hclk` leaves the register file's flight state unknown, so
+  the status registers read back unknown until the first acknowledge. The
+  documents do not order the two power-on resets.
+- `STATUS.BUSY` can still read 0 for about three `hclk` cycles after `rst_n`
+  falls, while the core-unavailable level crosses.
 - The AHB read path takes the held status words into `ahb_hrdata` in the
   cycle that the synchronized acknowledge is believed. It is bounded by
   `set_max_delay`, and sign-off's crossing check (on r46's final
