@@ -591,6 +591,16 @@ at the fast corner.
      - congestion after 249 unlegalized pad buffers
      - not run
      - as r54
+   * - r56
+     - 14fa15f, from empty (the port-fault change); views and a crossing entry committed at 68c16e5
+     - make signoff
+     - 113,316
+     - -0.3 placed; -50.9 after the tree repair, -78.6 at global route, -83.9 routed; +2.8 after the ECO; sign-off +2.80 at SS
+     - -3.58 after the tree repair, -23.2 at global route, -6.53 routed; 0 after the ECO
+     - -26.2 ps after the tree repair (17,710 buffers); -41.8 ps, then +5.0 ps after 989 hold buffers at global route; -6.4 ps routed; +0.0 ps after the ECO; sign-off +0.042 ps at FF
+     - 0 (28.34%)
+     - 0 after seven router passes; sign-off drc, lvs and routing clean
+     - 18,964 std cells (sign-off)
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
@@ -636,6 +646,6 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-netlist.rst``,
 ``r36-scan-enable-chain.rst``, ``r37-changed-rtl.rst``, ``r38-bank-gates.rst``, ``r40-router-threads.rst``, ``r41-router-passes.rst``,
 ``r42-balance-window.rst``, ``r43-leaf-buffers.rst``, ``r46-clean-build.rst`` (r46 and r47),
 ``r48-eco-swaps.rst``, ``r49-release-run.rst`` (r49 to r51),
-``r52-repeatability.rst`` (r52 to r54), and the
+``r52-repeatability.rst`` (r52 to r54), ``r56-port-faults.rst``, and the
 mutant record ``m01-mutant-survivors.rst``. Run r07 (commit ``3d6d27e``) was stopped in global
 placement when r08 took its RTL with more fixes.
