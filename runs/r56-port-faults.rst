@@ -62,10 +62,10 @@ After the tree repair, on the placement estimate::
    hold at fast: WNS -26.2 ps, TNS -3733.2 ps
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
-The tree repair left hold short for the first time since r46: its repair
-stopped at RSZ-0064 with 13,949 endpoints found at the start (mostly scan
-hops, held to a larger margin by a minimum delay on their SI pins for the
-repair). The global-route stage's own hold repair then closed hold with 989
+The tree repair left hold short, where r54's met it: its repair stopped at
+RSZ-0064 with 13,949 endpoints found at the start, the worst of them a scan
+input pin (``u_cfg.u_req_sync.q``), which the repair holds to a larger
+margin by a minimum delay on the SI pins. The global-route stage's own hold repair then closed hold with 989
 buffers, and the ECO's swaps the rest. Why this netlist needs 5,200 more
 hold buffers than r54's was not found.
 
