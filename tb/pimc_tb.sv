@@ -2210,6 +2210,16 @@ module pimc_tb;
       return sum / real'(last - first);
     endfunction
 
+    // complex Gaussian transmit at a level per part, 2 LSB of receive noise, every block eligible
+    function automatic void gaussian_transmit(input real level);
+      gaussian = 1'b1;
+      tx_rms = level * 2048.0;
+      noise_rms = 2.0;
+      note($sformatf("complex Gaussian transmit at %0.3f of full scale in each part (%0.1f dBFS)", level,
+                     20.0 * $log10(level * 1.41421356)));
+      lists = all_eligible();
+    endfunction
+
     // Cancellation with complex Gaussian transmit at level (RMS of each part, as a fraction of
     // full scale). The noise is taken off both powers, because at the low end of the range the
     // received PIM is only a few times the noise. The limit of a tenth of the received PIM leaves
@@ -2229,12 +2239,7 @@ module pimc_tb;
       sources_held = 1'b1;
       start_epoch();
       scene_levels();
-      gaussian = 1'b1;
-      tx_rms = level * 2048.0;
-      noise_rms = 2.0;
-      note($sformatf("complex Gaussian transmit at %0.3f of full scale in each part (%0.1f dBFS)", level,
-                     20.0 * $log10(level * 1.41421356)));
-      lists = all_eligible();
+      gaussian_transmit(level);
       watchdog_cycles = cycle + 120000;
       core_reset(random_range(CONTROL, 6, 20), 0);
 
@@ -2890,12 +2895,7 @@ module pimc_tb;
           paths.push_back(make_path(0, 1, 2, 4 * (block + 1) + tap, gains[block]));
         end
       end
-      gaussian = 1'b1;
-      tx_rms = level * 2048.0;
-      noise_rms = 2.0;
-      note($sformatf("complex Gaussian transmit at %0.3f of full scale in each part (%0.1f dBFS)", level,
-                     20.0 * $log10(level * 1.41421356)));
-      lists = all_eligible();
+      gaussian_transmit(level);
       watchdog_cycles = cycle + 3 * RESCAN * SLOT_CYCLES + 100000;
       core_reset(10, 0);
 
