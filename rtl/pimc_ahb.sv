@@ -164,7 +164,10 @@ module pimc_ahb
   // A command that finds the image still to be sent again after a reset keeps waiting until that
   // image has been acknowledged, and then goes as a transfer of its own, so that CFG_COUNT counts
   // both and the reset image never carries an SRAM access.
-  assign believe = flight & (ack_seen == req_tgl) & ~busy_sync;
+  // No acknowledge is believed until the quiet time after hresetn has run out. At power-on,
+  // flight and the synchronizers hold power-up values, and by then the core-unavailable level
+  // that rst_n raises has crossed and cleared flight.
+  assign believe = flight & (ack_seen == req_tgl) & ~busy_sync & (settle == '0);
   assign can_send = ~flight & (ack_seen == req_tgl) & ~busy_sync & (settle == '0);
   assign send_cmd = dp_cmd & can_send & ~resend;
   assign send = send_cmd | (resend & can_send);
@@ -319,11 +322,13 @@ module pimc_ahb
   // A transfer is abandoned when the core becomes unavailable, and the
   // image goes again once it is back, because a core reset drops the
   // captured image and its acknowledge cannot be trusted. A reset of this
-  // side keeps an unacknowledged transfer in flight, so that its acknowledge
-  // is believed before the reset image is sent.
+  // side keeps a transfer that it sent in flight until its acknowledge has
+  // crossed, so that the acknowledge is believed before the reset image is
+  // sent. An acknowledge that differs from the request while no transfer is
+  // in flight was never asked for, and the reset does not take it as one.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      flight <= !busy_sync & (ack_seen != req_tgl);
+      flight <= flight & !busy_sync & (ack_seen != req_tgl);
       resend <= 1'b1;
     end else begin
       if (busy_sync) begin

@@ -1333,17 +1333,19 @@ module pimc_tb;
       start_epoch();
       shadow_reset();
 
-      // Power up with rst_n low for the first clk edge alone, and hresetn low for five hclk
-      // cycles and released after rst_n. This must be called at time 0. The sources offer
-      // sample 0 from the first cycle, so that a port left open after that edge takes it.
+      // Power up with rst_n low for the first clk edge alone, and hresetn low for the first
+      // hclk edge alone, released before the core-unavailable level has crossed into hclk.
+      // This must be called at time 0. The sources offer sample 0 from the first cycle, so
+      // that a port left open after that edge takes it.
       if (one_edge) begin
         rst_n = 1'b0;
         reset_left = 1;
         reset_fall = 0;
         started = 1'b1;
         sources_held = 1'b0;
-        hreset_request = 4;
-        note("rst_n low for the first clk edge only");
+        note("rst_n low for the first clk edge only, hresetn for the first hclk edge only");
+        @(negedge hclk);
+        hresetn = 1'b1;
       end else begin
 
         // rst_n starts high for a few cycles, so that the root gates see it fall
@@ -1362,6 +1364,12 @@ module pimc_tb;
         fail("STATUS.READY high while the core is in reset");
       end
       expect_error(1'b1, ADDR_SRAM_CMD, 3'd2, "SRAM_CMD while the core is unavailable");
+
+      // No transfer has been acknowledged yet, whatever the power-up state.
+      check_register(ADDR_CFG_INDEX, 32'hFFFF_FFFF, 32'd0);
+      check_register(ADDR_CFG_COUNT, 32'hFFFF_FFFF, 32'd0);
+      check_register(ADDR_SRAM_RDATA0, 32'hFFFF_FFFF, 32'd0);
+      check_register(ADDR_SRAM_RDATA1, 32'hFFFF_FFFF, 32'd0);
       sources_held = 1'b0;
       wait (rst_n == 1'b1);
       wait_ready();
@@ -1370,6 +1378,10 @@ module pimc_tb;
         fail("core available before the SRAM clear could have ended");
       end
       await_resend(shadow_image(1'b0, 1'b0), "bring-up");
+
+      // The image carried no SRAM read, so SRAM_RDATA still reads its reset value.
+      check_register(ADDR_SRAM_RDATA0, 32'hFFFF_FFFF, 32'd0);
+      check_register(ADDR_SRAM_RDATA1, 32'hFFFF_FFFF, 32'd0);
     endtask
 
     task automatic clear_lists_lost();
