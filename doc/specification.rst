@@ -633,7 +633,7 @@ same cycle.
      - an image is applied, or in reset
    * -
      - status
-     - an image is applied or an indirect read ends, or in reset
+     - an image is applied or an indirect read ends
 
 The input sample gate opens on the registered ``rx_ready`` and not on the
 handshake, to keep ``rx_valid`` off the enable. A load without ``rx_valid`` is
