@@ -71,7 +71,12 @@ sources, and no phase relation between them is assumed.
 Both resets are active low and synchronous to their own clocks, so the chip
 must drive each from a register on that clock, within the budget below.
 ``rst_n`` must be asserted at power-on, because the core reset aligns the
-configuration toggles of the two domains. One edge of it is enough.
+configuration toggles of the two domains. One edge of it is enough. The two
+power-on resets may end in either order, provided ``clk`` samples ``rst_n``
+low no later than one ``hclk`` cycle after ``hresetn`` ends, as it does when
+``rst_n`` is low from power-on with ``clk`` running. ``SRAM_RDATA0``,
+``SRAM_RDATA1``, ``CFG_INDEX`` and ``CFG_COUNT`` then read 0 until the first
+acknowledge.
 
 .. list-table::
    :header-rows: 1

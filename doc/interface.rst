@@ -289,6 +289,9 @@ A triple entry names branch numbers 0 to 3: kernel ``k`` is
 ``x_a * x_b * conj(x_c)``.
 
 ``CFG_INDEX`` and ``CFG_COUNT`` are updated by each acknowledged transfer.
+After ``hresetn`` they, ``SRAM_RDATA0`` and ``SRAM_RDATA1`` read 0 until the
+first acknowledge, at power-on too, whichever of the two resets ends first
+(*Kamet-PIMC specification*, Resets, for the one condition on ``rst_n``).
 ``STATUS.READY`` follows the synchronized core-unavailable level. A transfer
 that is sent while ``READY`` is low is not made, and the image is sent again
 when ``READY`` rises.

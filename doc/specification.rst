@@ -501,7 +501,8 @@ transfer is sent while ``hresetn`` is low.
        synchronizer)
      - once
      - ``CFG_INDEX``, ``CFG_COUNT`` and, for an indirect read,
-       ``SRAM_RDATA`` take the status when the acknowledge arrives
+       ``SRAM_RDATA`` take the status when the acknowledge arrives, and
+       not before the fifth ``hclk`` edge after the reset
    * - sent, with its acknowledge synchronized into ``hclk`` by the last cycle
        of the reset
      - once
@@ -520,6 +521,19 @@ acknowledge toggle loads the synchronized request toggle, so the end of a core
 reset makes no acknowledge. While the core is unavailable the register file
 returns its request toggle to 0, so the acknowledge follows it to 0. This also
 aligns the two toggles at power-on, so ``rst_n`` must be asserted at power-on.
+
+The register file believes an acknowledge only for a transfer that it has
+sent. ``hresetn`` keeps a transfer in flight only if one was in flight, and
+no acknowledge is believed until four ``hclk`` edges after the last edge of
+``hresetn``. At power-on the two resets may end in either order. The
+core-unavailable level, which the first ``clk`` edge that samples ``rst_n``
+low raises, then crosses into ``hclk`` in time to clear the flight state that
+the register file powered up with, provided that edge comes no later than one
+``hclk`` cycle after ``hresetn`` ends. It does when ``rst_n`` is low from
+power-on with ``clk`` running. ``SRAM_RDATA0``, ``SRAM_RDATA1``,
+``CFG_INDEX`` and ``CFG_COUNT`` then read 0 until the first acknowledge. That
+is the acknowledge of the image of reset values, which sets ``CFG_COUNT`` to 1
+and ``CFG_INDEX`` to its index and carries no SRAM read.
 
 The always-on root gate is open while ``rst_n`` is low, so the first edge
 at power-on reaches the core whatever its gate powered up as. After that edge
