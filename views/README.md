@@ -1,12 +1,12 @@
 # Kamet-PIMC hand-off views
 
 These are the block's abstract and timing models, as `make views` writes
-them from the final database. The copies here come from run r56, a
-`make signoff` from an empty build folder at commit `14fa15f`, whose views
-were read back in fresh sessions. Against run r54's copies the abstract
-places the AHB-Lite, scan, transmit, receive and corrected-output pins
-differently along their edges (the die, layers and edges are unchanged),
-and the timing models differ in about 2,400 lines each.
+them from the final database. The copies here come from run r57, a
+`make signoff` from an empty build folder at commit `2a9a589`, whose views
+were read back in fresh sessions. Against run r56's copies the abstract
+places pins differently along their edges (471 lines; the die, layers and
+edges are unchanged), and the timing models differ in about 2,400 lines
+each.
 
 | file | view |
 |---|---|
