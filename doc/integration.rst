@@ -7,8 +7,9 @@ one flat ASAP7 hard macro with nine SRAMs, clocked at 1.0 GHz, with an
 AHB-Lite slave for its configuration. It works with transmit signals from
 -13.5 dBFS to -6 dBFS complex RMS (*Kamet-PIMC specification*, Transmit
 level). This guide gives what you need to
-place the block in a chip and connect it. The figures come from run r56 (a
-run from an empty build folder) and its sign-off run; *Open items* says
+place the block in a chip and connect it. The figures come from run r57 (a
+run from an empty build folder) and its sign-off run, except the pin spans
+below, which are r56's; *Open items* says
 what is open.
 
 Outline and pins
@@ -27,7 +28,7 @@ edge from the lower left corner, as in the abstract.
      - layer
      - pins
      - ports
-     - span (um)
+     - span (um), run r56
    * - west
      - M4
      - 104
@@ -158,8 +159,8 @@ budget the difference.
      - 3.0
 
 The clock insertion delay of the block is given by the timing models (their
-clock tree path arcs). In run r56 it is 489.3 ps on ``clk`` at SS, with a
-skew of 82.8 ps at the rising edge, and 185.1 ps on ``hclk``. The block's own
+clock tree path arcs). In run r57 it is 538.6 ps on ``clk`` at SS, with a
+skew of 78.0 ps at the rising edge, and 190.8 ps on ``hclk``. The block's own
 targets are 600 ps of insertion at SS and 80 ps of skew. Balance the chip's
 tree on the interface paths against the models rather than against the
 targets.
@@ -173,8 +174,8 @@ and 13 M9 straps. The chip's straps must land on them. The block contains its
 own grid below M8, with M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps
 at 21.6 um, and a grid from each SRAM's M4 pins to M5 and M6.
 
-The static drop passed the ir check of r56's sign-off run at 1.69% on VDD
-(11.8 mV) and 1.35% on VSS, against 3% on each rail, at the sustained workload
+The static drop passed the ir check of r57's sign-off run at 1.38% on VDD
+(9.68 mV) and 1.38% on VSS, against 3% on each rail, at the sustained workload
 with the SRAMs' assumed power of 2.5 mW for each history SRAM and 1.5 mW for
 each park and score SRAM. The standard-cell power at full load and with the
 carrier muted is in the *Kamet-PIMC idle power* document.
@@ -194,7 +195,7 @@ Full scan uses eight chains of 2,215 or 2,216 flops (17,725 in all). Chain 7
 begins in the ``hclk`` domain, and every chain ends in the ``clk`` domain. A
 lockup latch (``DLLx1``) sits wherever a chain passes to another clock or
 another branch of the tree. The chain order is in ``scan_chains.txt`` beside
-the final database. In run r56 every chain shifts every bit as expected in
+the final database. In run r57 every chain shifts every bit as expected in
 8,928 shift cycles.
 
 In the shift mode ``scan_en`` is high, both ``clk`` and ``hclk`` carry one
@@ -248,14 +249,14 @@ estimate, and sign-off derates the SRAMs by 10%.
 Open items
 ----------
 
-The block is not signed off. Run r56's sign-off command passes every check
-that applies (setup +2.80 ps at SS, hold +0.042 ps at FF), ``rebuilt`` and
-``crossings`` once r56's views and a crossing entry were committed, and the
-views in ``views/`` are r56's. The block's own skew target is missed: 82.8 ps
-at SS against 80 ps, on the park and bank gates' padded branches, so the
-timing models carry that spread within the block. Utilization at the first
-floorplan is 51.37% against 52 +/- 0.5%, fixed by the frozen outline. The
-detailed router peaked at 48.6 GB resident in r56, against the 47 GB of the
+Run r57's sign-off command gives SIGNOFF PASS (setup +2.34 ps at SS, hold
++0.958 ps at FF), and the views in ``views/`` are r57's. The block's own
+skew target is met with 2 ps to spare (78.0 ps at SS against 80 ps). The
+pins moved along their edges against r56's, whose spans the table above
+gives; the own pin-edge check passes on r57. Utilization at the first
+floorplan is 51.33% against 52 +/- 0.5%, fixed by the frozen outline, so
+the block is not released. The detailed router peaked at 48.9 GB resident
+in r57, against the 47 GB of the
 machine of these runs, which carried a swap file. The timing margins are small (above),
 so leave the block's own hold margin at the top, as flat timing of a block
 in a chip can read hold a few picoseconds worse than the block alone.

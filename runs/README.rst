@@ -601,6 +601,16 @@ at the fast corner.
      - 0 (28.34%)
      - 0 after seven router passes; sign-off drc, lvs and routing clean
      - 18,964 std cells (sign-off)
+   * - r57
+     - 2a9a589, from empty (the register file's power-on acknowledge); views committed at 9d077bb
+     - make signoff
+     - 113,027
+     - -0.5 placed; -56.1 after the tree repair, -75.7 at global route, -71.7 routed; +2.3 after the ECO; sign-off +2.34 at SS
+     - -3.53 after the tree repair, -21.5 at global route, -5.82 routed; 0 after the ECO
+     - -30.3 ps after the tree repair (18,849 buffers); -35.5 ps, then +5.0 ps after 850 hold buffers at global route; -2.3 ps routed; +0.7 ps after the ECO; sign-off +0.958 ps at FF
+     - 0 (28.51%)
+     - 0 after seven router passes; sign-off drc, lvs and routing clean
+     - 18,942 std cells (sign-off)
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
@@ -646,6 +656,7 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-netlist.rst``,
 ``r36-scan-enable-chain.rst``, ``r37-changed-rtl.rst``, ``r38-bank-gates.rst``, ``r40-router-threads.rst``, ``r41-router-passes.rst``,
 ``r42-balance-window.rst``, ``r43-leaf-buffers.rst``, ``r46-clean-build.rst`` (r46 and r47),
 ``r48-eco-swaps.rst``, ``r49-release-run.rst`` (r49 to r51),
-``r52-repeatability.rst`` (r52 to r54), ``r56-port-faults.rst``, and the
+``r52-repeatability.rst`` (r52 to r54), ``r56-port-faults.rst``,
+``r57-power-on-acknowledge.rst``, and the
 mutant record ``m01-mutant-survivors.rst``. Run r07 (commit ``3d6d27e``) was stopped in global
 placement when r08 took its RTL with more fixes.

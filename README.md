@@ -8,23 +8,22 @@ from every received sample an adaptive filter (proportionate NLMS) over the
 two kernel blocks per branch that a background scanner finds strongest. It is
 one flat ASAP7 hard macro clocked at 1.0 GHz, with nine SRAMs.
 
-**Status: not signed off.** Run r56 is `make signoff` from an empty build
-folder at commit `14fa15f` with the Makefile's pinned 14 threads. Its
-sign-off command passes 27 checks, among them slack (setup +2.80 ps at SS,
-hold +0.042 ps at FF), drc, lvs, routing, electrical, clocks, ir, equiv,
-gatesim, mutants and rtl. It fails `rebuilt`, since the committed views were
-then r54's, and `crossings`, since the setup-only exception on `rst_n` into
-the always-on gate's enable makes that path an asynchronous input that had
-no entry. With r56's views and a static entry committed (`68c16e5`, whose
-flow and constraints equal `14fa15f`), `signoff run --only rebuilt` and
-`--only crossings` pass on r56's build. The commits between `14fa15f` and
-`bc4c9d2` change only the bench, the documents and the sign-off
-configuration, and r56's sign-off command read the bench of `bc4c9d2`. Of
-the own checks, scan shift, SLVT share, pin edges and the reset simulation
-pass, and the idle power record passes at 12.6%; utilization fails, as the
-frozen outline fixes, and so does clock skew, 82.8 ps at SS against 80 ps.
-Both stand in `signoff/pending` with their causes. The figures here come
-from run r56 and its sign-off run unless a row names another run.
+**Status: the sign-off command passes; utilization stays open.** Run r57
+is `make signoff` from an empty build folder at commit `2a9a589` with the
+Makefile's pinned 14 threads. Its sign-off command ends with SIGNOFF PASS:
+29 checks pass, among them slack (setup +2.34 ps at SS, hold +0.958 ps at
+FF), drc, lvs, routing, electrical, clocks, ir, crossings, equiv, gatesim,
+mutants, rtl and rebuilt, and frozen, antenna, levels, faults and record
+have nothing to judge. Its views were copied into `views/` when the flow
+started reading them back, before the sign-off command began, and are
+committed at `9d077bb`. The commits after `2a9a589` change the bench's
+power-up seed in `design.json`, the documents, the views and the records;
+the sign-off command read the bench and configuration of `30c5536`. Of the
+own checks, scan shift, SLVT share, pin edges, the reset simulation and
+clock skew (78.0 ps at SS against 80 ps) pass, and the idle power record
+passes at 12.0%. Utilization fails, as the frozen outline fixes, and stands
+in `signoff/pending`, so the block is not released. The figures here come
+from run r57 and its sign-off run unless a row names another run.
 
 The RTL was frozen at commit `17e31aa` and changed twice after the
 freeze. Commit `3b0d55e` answered three reports of run r23 (idle power, the
@@ -40,8 +39,14 @@ last updates, a command merged with the reset image after `hresetn`, and
 8-bit kernels that were zero at ordinary transmit levels (the narrowing now
 keeps bits 4 to 11, and the specification gives the transmit range, -13.5
 to -6 dBFS). That change was reviewed after its RTL was written
-(`doc/design_review.rst`, P1 to P3), and its layout is run r56. The
-outline stays frozen.
+(`doc/design_review.rst`, P1 to P3), and its layout was run r56. Commit
+`2a9a589` mends a power-on fault: an `hresetn` that ended before the
+core-unavailable level had crossed into `hclk` let the register file
+believe an acknowledge from its power-up state and read back power-up values
+in `SRAM_RDATA`, `CFG_INDEX` and `CFG_COUNT`. `hresetn` now keeps only a
+transfer that was in flight, and no acknowledge is believed in the four
+`hclk` edges after it; the resets run checks those registers from power-up
+and failed before the mend. Its layout is run r57. The outline stays frozen.
 
 Runs r47 and r49 ran one flow from empty and routed differently. Runs r52
 to r54 found where they part and end it (record r52 to r54): the tree
@@ -51,15 +56,15 @@ shown to repeat byte for byte at 14 threads, from synthesis to the views
 (r52 to r54c). The global-route stage also repairs hold with a 5 ps margin
 (`cd850eb`).
 
-From an empty folder to the read views took 2 h 45 min in r56, with the
-detailed router at zero violations after seven passes (87.7 min, a peak of
-48,569,608 kB resident by `/usr/bin/time`, on a machine of 47 GB that
+From an empty folder to the read views took 3 h 28 min in r57, with the
+detailed router at zero violations after seven passes (117.2 min, a peak of
+48,861,940 kB resident by `/usr/bin/time`, on a machine of 47 GB that
 carried a 16 GB swap file added outside the project). The sign-off command
-and the own checks took 39 min more.
+and the own checks took 51 min more.
 
-![Placed registers of run r56 by unit](doc/img/placed.png)
+![Placed registers of run r57 by unit](doc/img/placed.png)
 
-*Registers of run r56 after placement, coloured by unit, drawn by
+*Registers of run r57 after placement, coloured by unit, drawn by
 `scripts/placement_picture.py` from the placed DEF: scanner lane blue,
 receive path red, update lane green, selector purple, coefficient file
 brown, history pink, gather olive, kernel generator cyan, MAC lanes orange,
@@ -69,9 +74,9 @@ the corners and the score SRAM S on the east band. The placer has no region
 per unit, and it puts the coefficient file east of the channel rather than
 in the west gap that the plan gives it.*
 
-![Routed design, run r56](doc/img/routed.png)
+![Routed design, run r57](doc/img/routed.png)
 
-*Signal and clock wires of run r56, routed to
+*Signal and clock wires of run r57, routed to
 zero router violations, drawn by `scripts/routed_picture.py` from the final
 DEF with the supply rails and straps left out: M2 grey, M3 yellow, M4 blue,
 M5 green, M6 orange, M7 red, SRAMs outlined. M7 carries the long
@@ -81,28 +86,28 @@ north-south runs of the centre channel and beside the score SRAM.*
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | r56: -50.9 ps (TNS -3.58 ns) after the tree and its repair, -78.6 ps (TNS -23.2 ns) on the global routes, -83.9 ps (TNS -6.53 ns) routed; after the ECO's 3,447 swaps +2.8 ps in the flow's report on the final extraction; sign-off: setup met in both modes at every corner, +2.80 ps | run r56 and its sign-off run |
-| fabric clock | 250 MHz | met at every corner in sign-off | sign-off run of r56 |
-| hold at FF | no negative slack | r56: -26.2 ps after the tree and its hold repair (17,710 buffers), -41.8 ps on the global routes and +5.0 ps after 989 hold buffers there, -6.4 ps routed; after the ECO's swaps +0.0 ps in the flow's report; sign-off: hold met in both modes at every corner, +0.042 ps at FF (a scan hop between two status flops) | run r56 and its sign-off run |
-| slew, capacitance, fanout | slew at most 320 ps, clock pins at most 60 ps at typical | sign-off's electrical check passes on r56 (worst slew 291.5 ps); its ECO found no pin over the limit | sign-off run of r56 |
-| sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | sign-off run of r56, test=workload |
+| core clock at SS, 0.63 V, 100 C, with OCV | 1.0 GHz | r57: -56.1 ps (TNS -3.53 ns) after the tree and its repair, -75.7 ps (TNS -21.5 ns) on the global routes, -71.7 ps (TNS -5.82 ns) routed; after the ECO's 3,591 swaps +2.3 ps in the flow's report on the final extraction; sign-off: setup met in both modes at every corner, +2.34 ps | run r57 and its sign-off run |
+| fabric clock | 250 MHz | met at every corner in sign-off | sign-off run of r57 |
+| hold at FF | no negative slack | r57: -30.3 ps after the tree and its hold repair (18,849 buffers), -35.5 ps on the global routes and +5.0 ps after 850 hold buffers there, -2.3 ps routed; after the ECO's swaps +0.7 ps in the flow's report; sign-off: hold met in both modes at every corner, +0.958 ps at FF | run r57 and its sign-off run |
+| slew, capacitance, fanout | slew at most 320 ps, clock pins at most 60 ps at typical | sign-off's electrical check passes on r57 (worst slew 287.9 ps); its ECO found no pin over the limit | sign-off run of r57 |
+| sustained throughput | at most 16,000 cycles per 1,000 samples | 16,000 | sign-off run of r57, test=workload |
 | receive-to-corrected latency | at most 6 cycles | 2 | same |
 | bit-exact output | every corrected sample equals the model | 16 of 16 bench items pass | same |
-| cancellation at ordinary transmit levels | the radio's levels (the specification's Transmit level gives -13.5 to -6 dBFS) | both blocks of every branch found; residual PIM 0.0007 to 0.0009 of the received PIM at -13.5 dBFS, under 0.0001 at -6 dBFS | sign-off run of r56, test=swaps |
-| coverage | 90% of lines and branches | 99.1% of lines, 97.3% of branches | sign-off run of r56 |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 80% | sign-off run of r56 |
-| size | about 50,000 placed cells in the requirements, corrected to 118,013 cells (the specification's Floorplan section derives it from the flops that the function fixes); the size check allows 1.5 times the limits' 100,000 at synthesis | 118,013 cells after synthesis of the frozen RTL, the corrected estimate itself; 113,316 after synthesis of the current RTL (size check passes); 141,152 standard cells on r56's final database (fill, decap and taps excluded); one scanner lane | runs r23 and r56 |
-| outline | 3:2 at 52% starting utilization, frozen at RTL freeze | frozen 273.942 x 182.520 um core, die 276.102 x 184.680 um (50,990.5 um2); 52.09% at the first floorplan with the frozen RTL (r23), 51.37% with the current RTL, so the own check fails (57.40% final) | `make own-checks` on r23 and r56 |
-| SLVT share | at most 32% of cells | 5.81% of 141,152 standard cells, after the ECO's swaps | `make own-checks` on r56 |
+| cancellation at ordinary transmit levels | the radio's levels (the specification's Transmit level gives -13.5 to -6 dBFS) | both blocks of every branch found; residual PIM 0.0007 to 0.0009 of the received PIM at -13.5 dBFS, under 0.0001 at -6 dBFS | sign-off run of r57, test=swaps |
+| coverage | 90% of lines and branches | 99.1% of lines, 97.3% of branches | sign-off run of r57 |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% and 80% | sign-off run of r57 |
+| size | about 50,000 placed cells in the requirements, corrected to 118,013 cells (the specification's Floorplan section derives it from the flops that the function fixes); the size check allows 1.5 times the limits' 100,000 at synthesis | 118,013 cells after synthesis of the frozen RTL, the corrected estimate itself; 113,027 after synthesis of the current RTL (size check passes); 142,492 standard cells on r57's final database (fill, decap and taps excluded); one scanner lane | runs r23 and r57 |
+| outline | 3:2 at 52% starting utilization, frozen at RTL freeze | frozen 273.942 x 182.520 um core, die 276.102 x 184.680 um (50,990.5 um2); 52.09% at the first floorplan with the frozen RTL (r23), 51.33% with the current RTL, so the own check fails (57.36% final) | `make own-checks` on r23 and r57 |
+| SLVT share | at most 32% of cells | 5.04% of 142,492 standard cells, after the ECO's swaps | `make own-checks` on r57 |
 | pin edges, SRAM placement, halos, chains, frozen outline | as planned | every item passes | `make ci-flow` (floorplan check on the global placement) at `7038bc1` |
-| pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r56's final database |
-| scan | eight chains balanced within one flop | 8 chains (17,725 flops), 8,928 shift cycles with every bit as expected | `make own-checks` on r56's final database |
-| four-state reset | no control output unknown after reset | pass | `make own-checks` on r56's synthesized netlist |
-| clock tree | insertion at most 600 ps at SS (the specification's budget, derived again from the root gates' enables), skew at most 80 ps at the rising edge | **missed**: `clk` skew 82.8 ps at SS (67.6 ps typical, 61.7 ps FF), insertion 489.3 ps at SS; `hclk` insertion 185.1 ps; sign-off's clocks check clean. r49 and r51 gave 78.1 ps | `make own-checks` and the sign-off run on r56's final database |
-| idle standard-cell power | at most 15% of full load | 12.6% (5.899 of 46.824 mW) with extracted parasitics at the typical corner; idle clock 2.872 mW, registers 1.720 mW (r23: 22.2%) | `make idle-power` on r56's final database |
-| routing on M2 to M7 | no overflow | 0 overflow at global route, 28.34% of resources; 0 detailed-router violations after seven passes (87.7 min, peak 48.6 GB with swap); sign-off's routing check clean, 976,178 um of wire | run r56 and its sign-off run |
-| static IR drop | within 3% per rail | 1.69% worst drop on VDD (11.8 mV), 1.35% on VSS, from the sign-off run's own power | sign-off run of r56 |
-| DRC, LVS, equivalence | no class beyond a stock block's, clean, equal | drc, lvs, equiv and rtl pass (LVS by traced metal, no device extraction in ASAP7) | sign-off run of r56 |
+| pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r57's final database |
+| scan | eight chains balanced within one flop | 8 chains (17,725 flops), 8,928 shift cycles with every bit as expected | `make own-checks` on r57's final database |
+| four-state reset | no control output unknown after reset | pass | `make own-checks` on r57's synthesized netlist |
+| clock tree | insertion at most 600 ps at SS (the specification's budget, derived again from the root gates' enables), skew at most 80 ps at the rising edge | met: `clk` skew 78.0 ps at SS (62.1 ps typical, 56.9 ps FF), insertion 538.6 ps at SS; `hclk` insertion 190.8 ps; sign-off's clocks check clean. r56 gave 82.8 ps with the same clock flow | `make own-checks` and the sign-off run on r57's final database |
+| idle standard-cell power | at most 15% of full load | 12.0% (5.774 of 47.930 mW) with extracted parasitics at the typical corner; idle clock 2.858 mW, registers 1.722 mW (r23: 22.2%) | `make idle-power` on r57's final database |
+| routing on M2 to M7 | no overflow | 0 overflow at global route, 28.51% of resources; 0 detailed-router violations after seven passes (117.2 min, peak 48.9 GB with swap); sign-off's routing check clean, 981,354 um of wire | run r57 and its sign-off run |
+| static IR drop | within 3% per rail | 1.38% worst drop on VDD (9.68 mV), 1.38% on VSS, from the sign-off run's own power | sign-off run of r57 |
+| DRC, LVS, equivalence | no class beyond a stock block's, clean, equal | drc, lvs, equiv and rtl pass (LVS by traced metal, no device extraction in ASAP7) | sign-off run of r57 |
 
 ## Using the repository
 
@@ -149,63 +154,65 @@ fresh clone of commit `3e6e451` with an empty HOME, and passed in 547 s.
 
 ## Open items
 
-- Clock skew: 82.8 ps at SS on r56 against 80 ps (88.9 ps on r54). The
-  balance step pads register groups on the placement estimate, and padded
-  branches behind clock gates route later than estimated (up to 38 ps on
-  r54's latest path, record r52 to r54). r54's global routes gave only
-  72.5 ps, so trial t55, which timed the balance on global routes, would not
-  have caught the miss either. r49 and r51 met 80 ps at 78.1 ps from one
-  tree database, with the tree repair's mirroring that was dropped for
-  repeatability. What is left to try is a clock estimate calibrated on this
-  design's extracted routes, or padding early groups in the ECO on the
-  routed database.
-- Release: no `make signoff` from an empty folder has given SIGNOFF PASS at
-  a commit that holds its own views, and 1.0 is not tagged. r56's views
-  and its crossing entry are committed at `68c16e5`, whose flow and
-  constraints equal r56's, so a run from empty at that commit is expected
-  to rebuild r56 and pass the sign-off command; that run has not been made,
-  and its own checks would still miss skew and utilization.
-- Hold margin: r56's hold at FF is +0.042 ps at sign-off, on a scan hop
-  between two status flops. The ECO swaps to meet it, with nothing to spare.
+- Clock skew: met on r57 at 78.0 ps at SS against 80 ps, with 2 ps to
+  spare and the clock flow of r56, which gave 82.8 ps (88.9 ps on r54). The
+  RTL change moved the placement and with it the padded branches behind the
+  clock gates, which route later than the placement estimate foresees
+  (record r52 to r54). Nothing in the flow holds skew under 80 ps, so
+  another RTL or flow change can lose it again. What is left to try is a
+  clock estimate calibrated on this design's extracted routes, or padding
+  early groups in the ECO on the routed database.
+- Release: 1.0 is not tagged, because utilization fails. r57's sign-off
+  command gives SIGNOFF PASS, but r57 started at `2a9a589`, which held r56's
+  views; its own views were copied in during the run and committed at
+  `9d077bb`. A run from empty at a commit that holds r57's views is
+  expected to rebuild them, since the flow's inputs are unchanged (the
+  changed `design.json` restarts synthesis, of which it gives only the file
+  list); that run has not been made.
+- Hold margin: r57's hold at FF is +0.958 ps at sign-off, after the ECO's
+  swaps, so the block has under 1 ps to spare.
 - Repeatability: synthesis through placement gave equal outputs in r47,
   r49 and r52, the tree repair and global route in r53 and r53b, the
   detailed route in r54 and r54b, and the ECO, finish and views in r54 and
-  r54c, each at 14 threads. r56 was not repeated. Other thread counts were
+  r54c, each at 14 threads. r56 and r57 were not repeated. Other thread counts were
   not tried.
-- `make signoff` ends with exit 1 on r56 because the sign-off command's
-  `rebuilt` and `crossings` failed before `68c16e5`, and the utilization
-  and skew own checks fail, as listed in `signoff/pending`.
-- Utilization: 51.37% at the first floorplan against 52 +/- 0.5% (r56). The
+- `make signoff` ends with exit 1 on r57 because the utilization own check
+  fails (the sign-off command and the idle power record exit 0), as listed
+  in `signoff/pending`.
+- Utilization: 51.33% at the first floorplan against 52 +/- 0.5% (r57). The
   outline was frozen at 52.09% with the RTL of commit `17e31aa`, the later
   RTL changes synthesize to fewer cells, and the outline does not change
   after the freeze, so this miss stays.
 - Router memory: the detailed router peaks at 46.8 (r46) to 48.4 GB
-  (r56: 48.6 GB) resident, against the machine's 47 GB. r47's
+  (r56: 48.6 GB, r57: 48.9 GB) resident, against the machine's 47 GB. r47's
   router was killed for want of memory, and r49's finished only because
   the machine carried a 16 GB swap file, added outside the project; r54's
-  and r56's ran with the same swap file, and `swapon` showed 0 B of it in
-  use twice during r56's first router passes. What sets the router's memory has not been found, so a
+  r56's and r57's ran with the same swap file; `swapon` showed 0 B of it in
+  use twice during r56's first router passes, and 0.9 GB during r57's
+  second pass, with no paging seen by `vmstat`. What sets the router's memory has not been found, so a
   `make signoff` from empty needs more memory than 47 GB or a smaller
   hold repair.
 - Machine: the figures come from a 15-core AMD EPYC, on which one router
   pass takes 40% of its time on the machine of r41. From an empty folder
-  to the read views took 2 h 45 min in r56; on the slower machine a
+  to the read views took 2 h 45 min in r56 and 3 h 28 min in r57 (its
+  detailed route 117 min against 88); on the slower machine a
   `make signoff` from empty takes about 6.5 to 7 hours.
-- DRC: sign-off's deck drew 107 of the die's 532 windows in r56; other
-  windows (`--seed`) were not drawn. 49,322 markers lie in 14 rules that
+- DRC: sign-off's deck drew 107 of the die's 532 windows in r57; other
+  windows (`--seed`) were not drawn. 51,032 markers lie in 15 rules that
   stock blocks break too, which the check does not judge.
-- `rtl` check (r56): every item passes, with one note. 718 of the 54,907
+- `rtl` check (r57): every item passes, with one note. 713 of the 54,908
   compare points (the scanner lane's `square` registers among them) rest on
   20,000 random cycles rather than a proof. The check compares with
   `scan_en` low only.
-- Mutants (r56's sign-off run): one survivor in the clock root (12, 11 in
-  earlier draws) and four in control logic (92, 94, 96, 100). Numbers 92
-  and 94 are analysed in run record r02, and 96 and 100 in record m01:
-  neither can change an output in a reachable state. Number 12 is listed
-  below. Three more that survived the draw on the changed RTL (27, 28 and
-  93: the receive path's sub-sample valid, a scanner operand bit and the
-  history macro's enable) got directed cases in the resets and line-rate
-  runs (`bc4c9d2`) and are caught.
+- Mutants (r57's sign-off run): four survivors, all in control logic (92,
+  94, 96, 100). Numbers 92 and 94 are analysed in run record r02, and 96
+  and 100 in record m01: neither can change an output in a reachable state.
+  Number 12 (the reset term that opens the scanner and update-lane gate),
+  which survived earlier draws, is caught by the resets run from power-up
+  seed 1207 (listed below). Three more that survived the draw on the changed
+  RTL (27, 28 and 93: the receive path's sub-sample valid, a scanner operand
+  bit and the history macro's enable) got directed cases in the resets and
+  line-rate runs (`bc4c9d2`) and are caught.
 - No run makes a selector decision for a branch whose swap is still pending,
   which the specification allows after a shorter window is written.
 - The bench list holds twelve runs, the most that sign-off's design check
@@ -221,12 +228,12 @@ fresh clone of commit `3e6e451` with an empty HOME, and passed in 547 s.
   in each later rescan at 0.15 (a weaker block held for one rescan), and 6
   and 8 at 0.50. A score that matches the clipping, such as an active
   block's energy from the same clipped correlation, was not built.
-- Mutant 12 of the current draw (the reset term that opens the scanner and
-  update-lane gate) is caught only from some power-up states: with
-  `+verilator+seed+2` the resets run fails under it, with the listed seed
-  11, which shows the power-up fault of the always-on gate, it passes. In
-  an operating reset the registers behind that gate hold only finished
-  work, as record r02 found.
+- Mutant 12 is caught only from some power-up states. The mutants check
+  runs the bench on a netlist of its own, whose power-up values differ from
+  the RTL bench's for the same seed: of the 57 seeds in 1 to 2000 that meet
+  the resets run's other two needs, 10 catch it there. In an operating
+  reset the registers behind that gate hold only finished work, as record
+  r02 found.
 
 Known weaknesses, found by the unit tests and reviews of the code and not yet
 fixed:
@@ -241,21 +248,29 @@ fixed:
   instead, which holds for the image it writes (every branch disabled).
 - The testbench holds its assertions off until the first reset has ended.
   Only the resets run starts from random initial values
-  (`+verilator+rand+reset+2 +verilator+seed+11`), chosen because it powers
-  the always-on gate up closed; which flop gets which value follows
-  Verilator's variable order, so another RTL or bench edit can move it.
+  (`+verilator+rand+reset+2 +verilator+seed+1207`), chosen from seeds 1 to
+  2000 because it powers the always-on gate up closed, makes the register
+  file of the RTL before `2a9a589` believe a power-up acknowledge that
+  carries a read command, and makes mutant 12 fail on the mutants check's
+  netlist. Which flop gets which value follows Verilator's variable order,
+  so another RTL or bench edit can move it and lose any of the three.
 - Calling the bench's `bring_up` a second time, after an epoch has drained,
   takes sample 0 into the core just before its reset; the mute test's second
   epoch holds the sources first to avoid it.
 - In scan capture the always-on gate's enable flop holds whatever the chain
   loaded, so a capture with 0 there and `rst_n` high gives the always-on
   registers no capture edge. The project generates no test patterns.
-- At power-on, an `hresetn` released before the core-unavailable level has
-  crossed into `hclk` leaves the register file's flight state unknown, so
-  the status registers read back unknown until the first acknowledge. The
-  documents do not order the two power-on resets.
+- At power-on, `SRAM_RDATA0`, `SRAM_RDATA1`, `CFG_INDEX` and `CFG_COUNT`
+  read 0 until the first acknowledge only if `clk` samples `rst_n` low no
+  later than one `hclk` cycle after `hresetn` ends (specification, Resets).
+  If `clk` starts later than that, the register file can still believe an
+  acknowledge from its power-up state. The bench powers up with `rst_n` low
+  at the first `clk` edge only, and no run starts `clk` late.
 - `STATUS.BUSY` can still read 0 for about three `hclk` cycles after `rst_n`
-  falls, while the core-unavailable level crosses.
+  falls, while the core-unavailable level crosses. By the same latency, a
+  read of `STATUS` sampled at the first `hclk` edge after a one-edge
+  `hresetn` at power-on returns the synchronizer's power-up value in
+  `READY`; this was found by reading the RTL and was not simulated.
 - The AHB read path takes the held status words into `ahb_hrdata` in the
   cycle that the synchronized acknowledge is believed. It is bounded by
   `set_max_delay`, and sign-off's crossing check (on r46's final
