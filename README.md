@@ -25,7 +25,7 @@ passes at 12.0%. Utilization fails, as the frozen outline fixes, and stands
 in `signoff/pending`, so the block is not released. The figures here come
 from run r57 and its sign-off run unless a row names another run.
 
-The RTL was frozen at commit `17e31aa` and changed twice after the
+The RTL was frozen at commit `17e31aa` and changed three times after the
 freeze. Commit `3b0d55e` answered three reports of run r23 (idle power, the
 setup miss from `rst_n` into the slot clock gate, and a configuration
 transfer that an `hresetn` pulse could apply twice), reviewed before it was
@@ -333,6 +333,7 @@ fixed:
 - The tree stages time the tree on the placement estimate, which put the
   padded branches behind the park and bank gates up to 38 ps early against
   their routed wires in r54 (77 ps behind the mean at FF on r53's global
-  routes). The skew miss and most of the global-route hold repair come
-  from there, and neither the placement estimate nor the global routes
-  (72.5 ps in r54) foresee the routed spread.
+  routes). The skew misses of r54 and r56 and most of the global-route hold
+  repair come from there, and neither the placement estimate nor the global
+  routes (72.5 ps in r54) foresee the routed spread; r57 met skew by 2 ps
+  with the same method.
