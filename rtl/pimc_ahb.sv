@@ -108,6 +108,7 @@ module pimc_ahb
 
   // transfer state
   logic [2:0] settle;
+  logic [2:0] warm;
   logic       flight;
   logic       resend;
   logic       believe;
@@ -263,7 +264,7 @@ module pimc_ahb
       A_SRAM_RDATA1: read_data = sram_rdata_d[63:32];
       A_CFG_INDEX: read_data = cfg_index_d;
       A_CFG_COUNT: read_data = {16'd0, cfg_count_d};
-      A_STATUS: read_data = {29'd0, flight | resend, lists_lost_d, ~busy_sync};
+      A_STATUS: read_data = {29'd0, flight | resend, lists_lost_d, ~busy_sync & (warm == '0)};
       default: read_data = 32'd0;
     endcase
   end
@@ -358,6 +359,19 @@ module pimc_ahb
       settle <= 3'd4;
     end else if (settle != 3'd0) begin
       settle <= settle - 3'd1;
+    end
+  end
+
+  // quiet time after hresetn
+  // At power-on the busy synchronizer holds its power-up value until the core-unavailable
+  // level that rst_n raises has crossed, which a one-edge hresetn does not wait for.
+  // STATUS.READY reads 0 until four hclk edges after the last edge of hresetn, the same
+  // quiet time after which an acknowledge is believed.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      warm <= 3'd4;
+    end else if (warm != 3'd0) begin
+      warm <= warm - 3'd1;
     end
   end
 

@@ -1354,7 +1354,14 @@ module pimc_tb;
         reset_request = 40;
       end
 
-      // first transfer right after hresetn
+      // first transfer right after hresetn: STATUS reads its reset value, whatever the
+      // register file powered up with
+      if (one_edge) begin
+        read_status(status);
+        if (status !== 32'h0000_0006) begin
+          fail($sformatf("STATUS reads %h in the first cycle after hresetn at power-on", status));
+        end
+      end
       reg_read(ADDR_ID, value);
       if (value !== ID_VALUE) begin
         fail($sformatf("ID reads %h", value));
@@ -1517,8 +1524,8 @@ module pimc_tb;
       image = shadow_image(1'b0, 1'b0);
       if (first_access == 0) begin
         read_status(value);
-        if (value[STATUS_LISTS_LOST] !== 1'b1) begin
-          fail("STATUS.LISTS_LOST not set in the first cycle after hresetn");
+        if (value !== 32'h0000_0006) begin
+          fail($sformatf("STATUS reads %h in the first cycle after hresetn", value));
         end
       end else begin
         pattern = next_random(CONTROL);
