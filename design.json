@@ -61,7 +61,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+1207",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+588",
       "+test=mute +seed=1",
       "+test=mute +seed=2",
       "+test=config +seed=1",
