@@ -77,7 +77,8 @@ power-on resets may end in either order, provided ``clk`` samples ``rst_n``
 low no later than one ``hclk`` cycle after ``hresetn`` ends, as it does when
 ``rst_n`` is low from power-on with ``clk`` running. ``SRAM_RDATA0``,
 ``SRAM_RDATA1``, ``CFG_INDEX`` and ``CFG_COUNT`` then read 0 until the first
-acknowledge.
+acknowledge. After every ``hresetn``, ``STATUS.READY`` reads 0 for four
+``hclk`` edges and then follows the core.
 
 .. list-table::
    :header-rows: 1

@@ -277,7 +277,8 @@ Registers
      - ``STATUS``
      - RO, W1C
      - 0 ``READY``, 1 ``LISTS_LOST``, 2 ``BUSY``
-     - 0x6, with ``READY`` following the core
+     - 0x6, with ``READY`` following the core from the fifth ``hclk`` edge
+       after the reset
      - core available; eligibility lists lost in a core reset (write 1 to
        clear); a transfer in flight, or an image waiting to be sent after
        a reset
@@ -292,7 +293,10 @@ A triple entry names branch numbers 0 to 3: kernel ``k`` is
 After ``hresetn`` they, ``SRAM_RDATA0`` and ``SRAM_RDATA1`` read 0 until the
 first acknowledge, at power-on too, whichever of the two resets ends first
 (*Kamet-PIMC specification*, Resets, for the one condition on ``rst_n``).
-``STATUS.READY`` follows the synchronized core-unavailable level. A transfer
+``STATUS.READY`` reads 0 in a read sampled at any of the four ``hclk`` edges
+after the last edge of ``hresetn``, at power-on too, so the first ``STATUS``
+read after the reset returns 0x6. From the fifth edge it follows the
+synchronized core-unavailable level. A transfer
 that is sent while ``READY`` is low is not made, and the image is sent again
 when ``READY`` rises.
 

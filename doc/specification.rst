@@ -525,11 +525,13 @@ aligns the two toggles at power-on, so ``rst_n`` must be asserted at power-on.
 The register file believes an acknowledge only for a transfer that it has
 sent. ``hresetn`` keeps a transfer in flight only if one was in flight, and
 no acknowledge is believed until four ``hclk`` edges after the last edge of
-``hresetn``. At power-on the two resets may end in either order. The
-core-unavailable level, which the first ``clk`` edge that samples ``rst_n``
-low raises, then crosses into ``hclk`` in time to clear the flight state that
-the register file powered up with, provided that edge comes no later than one
-``hclk`` cycle after ``hresetn`` ends. It does when ``rst_n`` is low from
+``hresetn``. For the same four edges ``STATUS.READY`` reads 0, so ``STATUS``
+reads its reset value 0x6 in the first cycle after the reset. At power-on
+the two resets may end in either order. The core-unavailable level, which
+the first ``clk`` edge that samples ``rst_n`` low raises, then crosses into
+``hclk`` in time to clear the flight state that the register file powered up
+with, and before ``READY`` follows it, provided that edge comes no later than
+one ``hclk`` cycle after ``hresetn`` ends. It does when ``rst_n`` is low from
 power-on with ``clk`` running. ``SRAM_RDATA0``, ``SRAM_RDATA1``,
 ``CFG_INDEX`` and ``CFG_COUNT`` then read 0 until the first acknowledge. That
 is the acknowledge of the image of reset values, which sets ``CFG_COUNT`` to 1

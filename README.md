@@ -209,7 +209,7 @@ fresh clone of commit `a2c1766` with an empty HOME, and passed in 502 s.
   and 100 in record m01: neither can change an output in a reachable state.
   Number 12 (the reset term that opens the scanner and update-lane gate),
   which survived earlier draws, is caught by the resets run from power-up
-  seed 1207 (listed below). Three more that survived the draw on the changed
+  seed 588 (listed below). Three more that survived the draw on the changed
   RTL (27, 28 and 93: the receive path's sub-sample valid, a scanner operand
   bit and the history macro's enable) got directed cases in the resets and
   line-rate runs (`bc4c9d2`) and are caught.
@@ -230,8 +230,9 @@ fresh clone of commit `a2c1766` with an empty HOME, and passed in 502 s.
   block's energy from the same clipped correlation, was not built.
 - Mutant 12 is caught only from some power-up states. The mutants check
   runs the bench on a netlist of its own, whose power-up values differ from
-  the RTL bench's for the same seed: of the 57 seeds in 1 to 2000 that meet
-  the resets run's other two needs, 10 catch it there. In an operating
+  the RTL bench's for the same seed. With the RTL of `b2149c7`, 125 of seeds
+  1 to 1,676 catch it there, and of the 71 lowest of those only 588 also
+  meets the resets run's other needs. In an operating
   reset the registers behind that gate hold only finished work, as record
   r02 found.
 
@@ -248,12 +249,14 @@ fixed:
   instead, which holds for the image it writes (every branch disabled).
 - The testbench holds its assertions off until the first reset has ended.
   Only the resets run starts from random initial values
-  (`+verilator+rand+reset+2 +verilator+seed+1207`), chosen from seeds 1 to
-  2000 because it powers the always-on gate up closed, makes the register
-  file of the RTL before `2a9a589` believe a power-up acknowledge that
-  carries a read command, and makes mutant 12 fail on the mutants check's
-  netlist. Which flop gets which value follows Verilator's variable order,
-  so another RTL or bench edit can move it and lose any of the three.
+  (`+verilator+rand+reset+2 +verilator+seed+588`), chosen because it
+  powers the always-on gate up closed, makes the RTL before `2a9a589` read
+  a power-up value in `CFG_INDEX`, makes the RTL before `b2149c7` read
+  `STATUS` as 0x7 in the first cycle after `hresetn`, and makes mutant 12
+  fail on the mutants check's netlist. Which flop gets which value follows
+  Verilator's variable order, so another RTL or bench edit can move it and
+  lose any of the four: the RTL change of `b2149c7` lost mutant 12 with the
+  earlier seed 1207.
 - Calling the bench's `bring_up` a second time, after an epoch has drained,
   takes sample 0 into the core just before its reset; the mute test's second
   epoch holds the sources first to avoid it.
@@ -264,13 +267,12 @@ fixed:
   read 0 until the first acknowledge only if `clk` samples `rst_n` low no
   later than one `hclk` cycle after `hresetn` ends (specification, Resets).
   If `clk` starts later than that, the register file can still believe an
-  acknowledge from its power-up state. The bench powers up with `rst_n` low
+  acknowledge from its power-up state, and `STATUS.READY` can read the busy
+  synchronizer's power-up value from the fifth `hclk` edge after `hresetn`.
+  The bench powers up with `rst_n` low
   at the first `clk` edge only, and no run starts `clk` late.
 - `STATUS.BUSY` can still read 0 for about three `hclk` cycles after `rst_n`
-  falls, while the core-unavailable level crosses. By the same latency, a
-  read of `STATUS` sampled at the first `hclk` edge after a one-edge
-  `hresetn` at power-on returns the synchronizer's power-up value in
-  `READY`; this was found by reading the RTL and was not simulated.
+  falls, while the core-unavailable level crosses.
 - The AHB read path takes the held status words into `ahb_hrdata` in the
   cycle that the synchronized acknowledge is believed. It is bounded by
   `set_max_delay`, and sign-off's crossing check (on r46's final
