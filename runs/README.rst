@@ -611,6 +611,16 @@ at the fast corner.
      - 0 (28.51%)
      - 0 after seven router passes; sign-off drc, lvs and routing clean
      - 18,942 std cells (sign-off)
+   * - r58
+     - b2149c7, from empty (STATUS.READY after hresetn)
+     - make signoff, stopped in its finish or views steps; sign-off not run
+     - not read
+     - -0.6 placed; -48.1 after the tree repair, -115.3 at global route, -101.4 routed; +2.3 after the ECO
+     - -5.66 after the tree repair, -37.3 at global route, -12.8 routed
+     - -27.9 ps after the tree repair (17,913 buffers); -26.2 ps, then +5.0 ps after 181 hold buffers at global route; -23.3 ps routed; -20.8 ps after the ECO (two endpoints left)
+     - 0 (29.70%)
+     - 0 after eight router passes
+     - not read
    * - ci
      - 7fe5654
      - global placement (the CI flow), in a fresh clone
@@ -657,6 +667,6 @@ Records: ``r01-first-synthesis.rst``, ``r02-trial-netlist.rst``,
 ``r42-balance-window.rst``, ``r43-leaf-buffers.rst``, ``r46-clean-build.rst`` (r46 and r47),
 ``r48-eco-swaps.rst``, ``r49-release-run.rst`` (r49 to r51),
 ``r52-repeatability.rst`` (r52 to r54), ``r56-port-faults.rst``,
-``r57-power-on-acknowledge.rst``, and the
+``r57-power-on-acknowledge.rst``, ``r58-status-ready.rst``, and the
 mutant record ``m01-mutant-survivors.rst``. Run r07 (commit ``3d6d27e``) was stopped in global
 placement when r08 took its RTL with more fixes.

@@ -8,7 +8,8 @@ from every received sample an adaptive filter (proportionate NLMS) over the
 two kernel blocks per branch that a background scanner finds strongest. It is
 one flat ASAP7 hard macro clocked at 1.0 GHz, with nine SRAMs.
 
-**Status: the sign-off command passes; utilization stays open.** Run r57
+**Status: the sign-off command passes on the RTL before `b2149c7`; the
+current RTL's layout and utilization stay open.** Run r57
 is `make signoff` from an empty build folder at commit `2a9a589` with the
 Makefile's pinned 14 threads. Its sign-off command ends with SIGNOFF PASS:
 29 checks pass, among them slack (setup +2.34 ps at SS, hold +0.958 ps at
@@ -16,7 +17,7 @@ FF), drc, lvs, routing, electrical, clocks, ir, crossings, equiv, gatesim,
 mutants, rtl and rebuilt, and frozen, antenna, levels, faults and record
 have nothing to judge. Its views were copied into `views/` when the flow
 started reading them back, before the sign-off command began, and are
-committed at `9d077bb`. The commits after `2a9a589` change the bench's
+committed at `9d077bb`. The commits after `2a9a589` up to `1450ef5` change the bench's
 power-up seed in `design.json`, the documents, the views and the records;
 the sign-off command read the bench and configuration of `30c5536`. Of the
 own checks, scan shift, SLVT share, pin edges, the reset simulation and
@@ -25,7 +26,20 @@ passes at 12.0%. Utilization fails, as the frozen outline fixes, and stands
 in `signoff/pending`, so the block is not released. The figures here come
 from run r57 and its sign-off run unless a row names another run.
 
-The RTL was frozen at commit `17e31aa` and changed three times after the
+**The layout is one RTL change behind the sources.** Commit `b2149c7`
+changes the register file so that `STATUS.READY` reads 0 for four `hclk`
+edges after `hresetn`. Run r57 laid out the RTL before it. Run r58,
+`make signoff` from an empty build folder at `b2149c7`, routed to zero
+router violations (eight passes, 112.5 min), and its ECO met setup in the
+flow's report (+2.3 ps at SS) but left hold at -20.8 ps at FF on two
+endpoints (`u_select.score_word[62]` and `u_cfg.cfg_next[150]`), which
+flavour swaps cannot mend (record r58). The sign-off command has not been
+run on r58, so no sign-off figure here is of the current RTL, and the
+current RTL is not signed off. On the current sources, the sign-off
+command's lock, design, bench (16 of 16) and mutants (30 of 30, and 16 of
+20 in control) checks pass, in runs of those groups alone at `dc3e27e`.
+
+The RTL was frozen at commit `17e31aa` and changed four times after the
 freeze. Commit `3b0d55e` answered three reports of run r23 (idle power, the
 setup miss from `rst_n` into the slot clock gate, and a configuration
 transfer that an `hresetn` pulse could apply twice), reviewed before it was
@@ -46,7 +60,14 @@ believe an acknowledge from its power-up state and read back power-up values
 in `SRAM_RDATA`, `CFG_INDEX` and `CFG_COUNT`. `hresetn` now keeps only a
 transfer that was in flight, and no acknowledge is believed in the four
 `hclk` edges after it; the resets run checks those registers from power-up
-and failed before the mend. Its layout is run r57. The outline stays frozen.
+and failed before the mend. Its layout is run r57. Commit `b2149c7` mends
+the last reader of the same power-up state: `STATUS.READY` came straight
+from the busy synchronizer, so the first `STATUS` read after a one-edge
+`hresetn` at power-on could return its power-up value, and after `hresetn`
+in operation the first read gave 0x7 where the reset value is 0x6. `READY`
+now reads 0 for the same four `hclk` edges; the resets run checks `STATUS`
+in the first cycle after each `hresetn`, and failed before the mend. Its
+layout is run r58. The outline stays frozen.
 
 Runs r47 and r49 ran one flow from empty and routed differently. Runs r52
 to r54 found where they part and end it (record r52 to r54): the tree
@@ -96,8 +117,8 @@ north-south runs of the centre channel and beside the score SRAM.*
 | cancellation at ordinary transmit levels | the radio's levels (the specification's Transmit level gives -13.5 to -6 dBFS) | both blocks of every branch found; residual PIM 0.0007 to 0.0009 of the received PIM at -13.5 dBFS, under 0.0001 at -6 dBFS | sign-off run of r57, test=swaps |
 | coverage | 90% of lines and branches | 99.1% of lines, 97.3% of branches | sign-off run of r57 |
 | mutants caught | 85% of 30, 70% of 20 in control | 100% and 80% | sign-off run of r57 |
-| size | about 50,000 placed cells in the requirements, corrected to 118,013 cells (the specification's Floorplan section derives it from the flops that the function fixes); the size check allows 1.5 times the limits' 100,000 at synthesis | 118,013 cells after synthesis of the frozen RTL, the corrected estimate itself; 113,027 after synthesis of the current RTL (size check passes); 142,492 standard cells on r57's final database (fill, decap and taps excluded); one scanner lane | runs r23 and r57 |
-| outline | 3:2 at 52% starting utilization, frozen at RTL freeze | frozen 273.942 x 182.520 um core, die 276.102 x 184.680 um (50,990.5 um2); 52.09% at the first floorplan with the frozen RTL (r23), 51.33% with the current RTL, so the own check fails (57.36% final) | `make own-checks` on r23 and r57 |
+| size | about 50,000 placed cells in the requirements, corrected to 118,013 cells (the specification's Floorplan section derives it from the flops that the function fixes); the size check allows 1.5 times the limits' 100,000 at synthesis | 118,013 cells after synthesis of the frozen RTL, the corrected estimate itself; 113,027 after synthesis of the RTL of `2a9a589` (size check passes); 142,492 standard cells on r57's final database (fill, decap and taps excluded); one scanner lane | runs r23 and r57 |
+| outline | 3:2 at 52% starting utilization, frozen at RTL freeze | frozen 273.942 x 182.520 um core, die 276.102 x 184.680 um (50,990.5 um2); 52.09% at the first floorplan with the frozen RTL (r23), 51.33% with the RTL of `2a9a589` (r57), so the own check fails (57.36% final); 51.40% at the first floorplan of r58 (the RTL of `b2149c7`) in the flow's log | `make own-checks` on r23 and r57; r58's floorplan log |
 | SLVT share | at most 32% of cells | 5.04% of 142,492 standard cells, after the ECO's swaps | `make own-checks` on r57 |
 | pin edges, SRAM placement, halos, chains, frozen outline | as planned | every item passes | `make ci-flow` (floorplan check on the global placement) at `7038bc1` |
 | pin edges (own check) | transmit west, receive south, corrected north, AHB-Lite east | 0 of 483 ports off their edge | `make own-checks` on r57's final database |
@@ -154,6 +175,15 @@ fresh clone of commit `a2c1766` with an empty HOME, and passed in 502 s.
 
 ## Open items
 
+- The current RTL (`b2149c7`) is not signed off. Its layout, run r58,
+  misses hold at FF by 20.8 ps on `u_select.score_word[62]` and 12.5 ps on
+  `u_cfg.cfg_next[150]` after the ECO in the flow's report; both met at
+  global route and lost about 25 ps to the detailed routes, for a cause
+  not yet read. The ECO only swaps flavours, so the mend is an ECO stage
+  that adds a delay cell on each path and routes it on r58's routed
+  database, then the sign-off command and the own checks on the result.
+  r58's views and the pictures of its layout are not committed; `views/`
+  and the pictures here are r57's.
 - Clock skew: met on r57 at 78.0 ps at SS against 80 ps, with 2 ps to
   spare and the clock flow of r56, which gave 82.8 ps (88.9 ps on r54). The
   RTL change moved the placement and with it the padded branches behind the
@@ -184,10 +214,10 @@ fresh clone of commit `a2c1766` with an empty HOME, and passed in 502 s.
   RTL changes synthesize to fewer cells, and the outline does not change
   after the freeze, so this miss stays.
 - Router memory: the detailed router peaks at 46.8 (r46) to 48.4 GB
-  (r56: 48.6 GB, r57: 48.9 GB) resident, against the machine's 47 GB. r47's
+  (r56: 48.6 GB, r57: 48.9 GB, r58: 48.8 GB for the stage) resident, against the machine's 47 GB. r47's
   router was killed for want of memory, and r49's finished only because
   the machine carried a 16 GB swap file, added outside the project; r54's
-  r56's and r57's ran with the same swap file; `swapon` showed 0 B of it in
+  r56's, r57's and r58's ran with the same swap file; `swapon` showed 0 B of it in
   use twice during r56's first router passes, and 0.9 GB during r57's
   second pass, with no paging seen by `vmstat`. What sets the router's memory has not been found, so a
   `make signoff` from empty needs more memory than 47 GB or a smaller
