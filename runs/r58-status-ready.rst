@@ -78,16 +78,25 @@ The ECO's swaps cannot mend two hold endpoints, which it keeps and reports:
 ``u_select.score_word[62]`` at -20.8 ps and ``u_cfg.cfg_next[150]`` at
 -12.5 ps at FF, each with over 179 ps of setup slack. A swap of the capture
 flop would make them worse (-21.8 and -12.7 ps), and the ECO adds no cells.
-Both were met by the global-route stage's hold repair (+5.0 ps over the
-design), so they lost about 25 ps to the detailed routes; where that came
-from (the data path's wires or the capture clock's) has not been read. A
-hold miss of this size needs an ECO that adds a delay cell on each path and
-routes it, which the flow does not have.
+A session of ``report_checks`` on the routed database with the ECO's
+extraction (``5_route.odb`` and ``5_2_eco_routed.spef``, before the swaps,
+which left these paths alone) gives both as paths from a scan input port
+into a chain head's scan input: ``scan_in[4]`` through five buffers (three
+hold buffers) to ``u_select.score_word[62]/SI``, -23.3 ps, and
+``scan_in[5]`` to ``u_cfg.cfg_next[150]/SI``. The flow times them under its
+functional constraints, with ``scan_en`` free and a minimum input delay of
+0 after the clock arrival that the constraints give the port (242.7 ps at
+FF), while the capture
+flop of the first is clocked at 317.8 ps, behind two clock gates of the
+always-on tree. Sign-off holds ``scan_en`` in its functional mode and
+times shift paths under the shift constraints, so whether it sees these
+misses is not known until it runs. Both were met by the global-route
+stage's hold repair (+5.0 ps over the design); what moved them by about
+25 ps in the detailed routes was not read.
 
 The flow then went on to its finish and views steps. The sign-off command
-was not run on r58, so no sign-off figure of it exists; by the flow's own
-report it would fail hold. Setup and the rest are not known beyond the
-flow's figures above.
+was not run on r58, so no sign-off figure of it exists, and setup, hold
+and the rest are not known beyond the flow's figures above.
 
 Why the figures differ from r57's: the RTL change adds three flops and a
 few gates to the register file, and the placement moved with it. Global

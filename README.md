@@ -32,9 +32,12 @@ edges after `hresetn`. Run r57 laid out the RTL before it. Run r58,
 `make signoff` from an empty build folder at `b2149c7`, routed to zero
 router violations (eight passes, 112.5 min), and its ECO met setup in the
 flow's report (+2.3 ps at SS) but left hold at -20.8 ps at FF on two
-endpoints (`u_select.score_word[62]` and `u_cfg.cfg_next[150]`), which
-flavour swaps cannot mend (record r58). The sign-off command has not been
-run on r58, so no sign-off figure here is of the current RTL, and the
+endpoints, which flavour swaps cannot mend: the paths from `scan_in[4]` and
+`scan_in[5]` into the scan inputs of the chain heads
+`u_select.score_word[62]` and `u_cfg.cfg_next[150]`, which the flow times
+under its functional constraints with `scan_en` free (record r58). The
+sign-off command, which holds `scan_en` by case analysis and times shift
+paths under constraints of their own, has not been run on r58, so no sign-off figure here is of the current RTL, and the
 current RTL is not signed off. On the current sources, the sign-off
 command's lock, design, bench (16 of 16) and mutants (30 of 30, and 16 of
 20 in control) checks pass, in runs of those groups alone at `dc3e27e`.
@@ -176,12 +179,15 @@ fresh clone of commit `a2c1766` with an empty HOME, and passed in 502 s.
 ## Open items
 
 - The current RTL (`b2149c7`) is not signed off. Its layout, run r58,
-  misses hold at FF by 20.8 ps on `u_select.score_word[62]` and 12.5 ps on
-  `u_cfg.cfg_next[150]` after the ECO in the flow's report; both met at
-  global route and lost about 25 ps to the detailed routes, for a cause
-  not yet read. The ECO only swaps flavours, so the mend is an ECO stage
-  that adds a delay cell on each path and routes it on r58's routed
-  database, then the sign-off command and the own checks on the result.
+  misses hold at FF in the flow's report after the ECO by 20.8 ps from
+  `scan_in[4]` to the scan input of `u_select.score_word[62]` and by
+  12.5 ps from `scan_in[5]` to that of `u_cfg.cfg_next[150]`, both chain
+  heads, under the functional constraints with `scan_en` free. Both met
+  at global route. Whether sign-off's shift mode sees a miss there is not
+  known. The next step is the sign-off command on r58's views; if shift
+  hold fails, an ECO stage that adds a delay cell on each of the two scan
+  inputs and routes them on r58's routed database, since the ECO only
+  swaps flavours.
   r58's views and the pictures of its layout are not committed; `views/`
   and the pictures here are r57's.
 - Clock skew: met on r57 at 78.0 ps at SS against 80 ps, with 2 ps to
