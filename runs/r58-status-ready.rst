@@ -113,3 +113,12 @@ east of the centre channel, as in r57, but part of the receive path (red)
 now stands in the north-west corner between P1 and H1, the update lane
 (green) spreads further north, and less of the scanner lane (blue) sits
 below H2.*
+
+.. image:: ../doc/img/r58-routed.png
+
+*Signal and clock wires of run r58's final database, drawn by
+``scripts/routed_picture.py`` from the final DEF with the supply rails and
+straps left out, in the colours of the README's picture of r57 (M2 grey, M3
+yellow, M4 blue, M5 green, M6 orange, M7 red, SRAMs outlined). As in r57,
+M7 carries long north-south runs: here east of H1 and H0, along the centre
+channel, and on both sides of the score SRAM.*

@@ -188,8 +188,8 @@ fresh clone of commit `a2c1766` with an empty HOME, and passed in 502 s.
   hold fails, an ECO stage that adds a delay cell on each of the two scan
   inputs and routes them on r58's routed database, since the ECO only
   swaps flavours.
-  r58's views and the pictures of its layout are not committed; `views/`
-  and the pictures here are r57's.
+  r58's views are not committed; `views/` and the pictures here are
+  r57's, and r58's pictures are in its record.
 - Clock skew: met on r57 at 78.0 ps at SS against 80 ps, with 2 ps to
   spare and the clock flow of r56, which gave 82.8 ps (88.9 ps on r54). The
   RTL change moved the placement and with it the padded branches behind the
