@@ -37,8 +37,9 @@ endpoints, which flavour swaps cannot mend: the paths from `scan_in[4]` and
 `u_select.score_word[62]` and `u_cfg.cfg_next[150]`, which the flow times
 under its functional constraints with `scan_en` free (record r58). The
 sign-off command, which holds `scan_en` by case analysis and times shift
-paths under constraints of their own, has not been run on r58, so no sign-off figure here is of the current RTL, and the
-current RTL is not signed off. On the current sources, the sign-off
+paths under constraints of their own, has not been run on r58, so no
+sign-off figure here is of the current RTL, and the current RTL is not
+signed off. On the current sources, the sign-off
 command's lock, design, bench (16 of 16) and mutants (30 of 30, and 16 of
 20 in control) checks pass, in runs of those groups alone at `dc3e27e`.
 
@@ -244,8 +245,9 @@ fresh clone of commit `a2c1766` with an empty HOME, and passed in 502 s.
   94, 96, 100). Numbers 92 and 94 are analysed in run record r02, and 96
   and 100 in record m01: neither can change an output in a reachable state.
   Number 12 (the reset term that opens the scanner and update-lane gate),
-  which survived earlier draws, is caught by the resets run from power-up
-  seed 588 (listed below). Three more that survived the draw on the changed
+  which survived earlier draws, is caught by the resets run from a chosen
+  power-up seed: 1207 in r57's sign-off run, and 588 (listed below) on the
+  RTL of `b2149c7`, in a run of the mutants check alone at `dc3e27e`. Three more that survived the draw on the changed
   RTL (27, 28 and 93: the receive path's sub-sample valid, a scanner operand
   bit and the history macro's enable) got directed cases in the resets and
   line-rate runs (`bc4c9d2`) and are caught.
