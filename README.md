@@ -161,7 +161,7 @@ OpenROAD, Verilator, Icarus Verilog and Python 3.
 Results go to `build/`, which you can make a link to a cache folder. Every
 stage restarts when the content of its inputs changes. `make -j3 signoff`
 writes the three timing views side by side. CI runs `make ci`; it was last run on this machine through `.ci/run`, in a
-fresh clone of commit `a2c1766` with an empty HOME, and passed in 502 s.
+fresh clone of commit `40da63f` with an empty HOME, and passed in about 9 minutes.
 
 ## Documents
 
